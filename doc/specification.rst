@@ -1,0 +1,371 @@
+Pasni-CVT specification
+=======================
+
+Pasni-CVT is the cosmic-ray veto of the global trigger. It receives barrel muon
+hits on two links, converts each hit to x and y, accumulates the hits of an
+event in a Hough transform over straight lines, and matches the four best lines
+against minimum-ionizing calorimeter clusters received on a third link. For
+every event it returns one veto bit and one 32-bit track word. The block runs
+at 133 MHz on IHP SG13G2 and is built in two levels: the Hough tile
+(``hough_tile``), hardened once and placed four times, and the top
+(``pasni_cvt``).
+
+The requirement of the block is binding where this document and it differ.
+Register-level and port-level behaviour is given in the interface document.
+
+Names
+-----
+
+=====================================  ==============================================
+Item                                   Name
+=====================================  ==============================================
+Top level and its module               ``pasni_cvt``
+Tile level and its module              ``hough_tile``
+Core clock, 133 MHz (7.5 ns)           ``core_clk``
+Register ring clock, 20 MHz (50 ns)    ``ring_clk``, asynchronous to ``core_clk``
+Resets, active low                     ``core_rst_n``, ``ring_rst_n``
+Modes                                  ``func`` (core 7.5 ns, ring 50 ns) and
+                                       ``shift`` (scan shift, both clocks 40 ns)
+Angles per tile                        ``ANGLES_PER_TILE`` (N\ :sub:`A`), set to 8
+=====================================  ==============================================
+
+Number formats
+--------------
+
+==========================  ===============================================================
+Quantity                    Format
+==========================  ===============================================================
+x, y                        10-bit two's complement, 1 cm per LSB, range -512 to 511
+x0, y0 (geometry)           10-bit two's complement, 1 cm
+dx, dy (geometry)           14-bit two's complement, 1/256 cm per strip
+strip                       8-bit unsigned
+cos θ, sin θ                11-bit two's complement, 512 = 1.0 (Q1.9)
+r                           11-bit two's complement, 1 cm
+bin                         5-bit unsigned, 0 to 31, 20 cm wide
+counter, upper, lower       3-bit unsigned, saturating at 7
+score                       upper + lower, 4-bit, 2 to 14
+azimuth                     10-bit unsigned, 1024 per turn
+energy                      10-bit unsigned
+event number                12-bit unsigned, compared modulo 4096
+==========================  ===============================================================
+
+Arithmetic
+----------
+
+Every division below is a floor division (an arithmetic shift for powers of
+two), and every rounding of a constant is to the nearest integer, halves away
+from zero.
+
+Hit position. For a hit at geometry entry e and strip s::
+
+   x = x0[e] + floor(s * dx[e] / 256)
+   y = y0[e] + floor(s * dy[e] / 256)
+
+The sums are formed without overflow. A hit whose x or y lies outside -512 to
+511 is out of range. It still takes its broadcast slot, but is broadcast with
+``hit_valid`` low and counted in ``HITS_OUT_OF_RANGE``.
+
+Angles. The block covers 4·N\ :sub:`A` = 32 angles. Global angle a is
+θ\ :sub:`a` = a · 180° / 32, and tile t holds a = t·N\ :sub:`A` + i for local
+angle i. The constants are c[a] = round(512 cos θ\ :sub:`a`) and
+s[a] = round(512 sin θ\ :sub:`a`).
+
+Radius and bin::
+
+   r   = floor(x * c[a] / 512) + floor(y * s[a] / 512)
+   bin = floor((r + 320) / 20)
+
+A hit is counted at angle a only when 0 <= bin <= 31, which is
+-320 <= r <= 319. |r| never exceeds 725, so 11 bits hold it.
+
+Hemisphere. A hit is in the upper hemisphere when y >= 0, else in the lower.
+
+Counters. Each angle has 32 upper and 32 lower counters. A counted hit
+increments the counter of its bin and hemisphere, which stays at 7 once there.
+
+Best bin. For each angle the best bin is, among bins whose upper and lower
+counters are both at least 1, the one with the highest score u + l, and the
+lowest bin number on a tie. An angle with no such bin has no candidate
+(``found`` is 0, and bin, upper and lower are reported as 0).
+
+Top four. Of the 32 angles' candidates with ``found`` set, the top keeps up to
+four, ordered by score, highest first, then by lower global angle. Rank 0 is
+the best.
+
+Impact parameter and crossings. A candidate's radius is its bin centre,
+r\ :sub:`c` = 20·bin − 310 cm. It passes the cut when |r\ :sub:`c`| >=
+``IP_CUT``. It crosses the calorimeter, of radius R\ :sub:`cal` = 150 cm,
+when |r\ :sub:`c`| < 150, which holds for bins 9 to 22. Its crossing azimuths
+are::
+
+   phi_plus  = (theta[a] + alpha[bin]) mod 1024
+   phi_minus = (theta[a] - alpha[bin]) mod 1024
+
+with theta[a] = round(a · 512 / 32) = 16a and
+alpha[bin] = round(arccos(r\ :sub:`c` / 150) · 1024 / 2π).
+
+Clusters. A cluster is a MIP when ``MIP_ENERGY_MIN`` <= energy <=
+``MIP_ENERGY_MAX``. It matches a crossing when the circular distance
+min(|φ − φ\ :sub:`c`|, 1024 − |φ − φ\ :sub:`c`|) is at most
+``AZIMUTH_WINDOW``.
+
+Veto. A candidate vetoes when it passes the cut, crosses the calorimeter, and
+each of its two crossings is matched by some MIP cluster of the event (one
+cluster may match both). The event's veto is the OR over its candidates. The
+track word describes the first vetoing candidate in rank order, else the rank-0
+candidate, else no candidate.
+
+The threshold registers (``IP_CUT``, ``MIP_ENERGY_MIN``, ``MIP_ENERGY_MAX``,
+``AZIMUTH_WINDOW``) are sampled once per event, in the cycle in which its four
+candidates are final. A ring write that lands in that same cycle is seen from
+the next event on.
+
+The reference model in model/ implements these rules bit-exactly and
+generates the angle, theta and crossing tables of the RTL.
+
+Data path
+---------
+
+Ingress
+~~~~~~~
+
+Each hit link is registered at its west port and written into its own hit
+FIFO (a 256x32 two-port SRAM). ``hitN_ready`` is driven from a register and
+falls when the FIFO has fewer than four free entries, so the FIFO never
+overflows.
+
+The merger sees the head words of both FIFOs. In each cycle it issues at most
+one hit, choosing round robin between links whose head is a hit of the
+current event. A link whose head is an end-of-event word pops it in any cycle
+(the word's number is kept), so an end-of-event word never costs a slot. When
+both links have popped the current event's end-of-event words, the merger
+issues the merged end marker, which takes one broadcast slot. It then issues
+no hit for N\ :sub:`A` − 1 further cycles (the scan shadow), while the tiles
+scan.
+
+For each hit the merger reads the geometry table at the hit's address, forms x
+and y, and broadcasts ``{valid, end, x, y}`` to the four tiles from one register
+at the west mouth of the central channel.
+
+Event pairing
+~~~~~~~~~~~~~
+
+End-of-event words on all three links carry a 12-bit event number. Numbers are
+compared modulo 4096. Number m is behind n when (n − m) mod 4096 lies in 1
+to 2047.
+
+When the two hit links' numbers agree, the merged end marker starts the event's
+decision. When they differ, the hits already broadcast belong to two events.
+The merged end marker is then issued with the event marked as discarded: the
+tiles scan and clear as usual, but its candidates are dropped and no decision
+leaves. The link that is behind then drops its words through its end-of-event
+word whose number equals the other link's (or is not behind it), because that
+event's hits on the other link are spent. Both links then start together at
+the following event. Each discarded event counts once in ``EVENTS_DROPPED``.
+
+On the cluster side, an event of the hit links (number n) is paired with the
+oldest complete cluster event (number m). If m equals n, the clusters are
+replayed against the event. If m is behind n, the cluster event is dropped and
+counted, and the next one is tried. If m is ahead of n, the hit event has no
+clusters and is dropped without a decision, and counted.
+
+Geometry table access
+~~~~~~~~~~~~~~~~~~~~~
+
+The geometry table is read and written from the ring only in merger cycles
+that issue no hit and hold no hit ready to issue: the scan shadow after a merged
+end marker, or an idle merger. A ring access therefore never delays a hit. A
+write takes effect from the first hit of the next event, because the shadow
+lies between events. An access that finds no such cycle within 1024 core
+cycles is abandoned, and answered on the ring with the status ``timeout``.
+
+Hough tile
+~~~~~~~~~~
+
+A tile holds N\ :sub:`A` rows, one per local angle. A row holds its own copy
+of the broadcast hit, two multipliers, the r register, the bin decode, a
+one-hot bin register (32 bins by two hemispheres) and 64 three-bit saturating
+counters. The counter's read, increment and write stay inside its bin column.
+The angle constants come from a table selected by the static input
+``tile_index``, because the hardened tile is placed without parameter
+overrides.
+
+When the merged end marker reaches the counters, the tile scans one row per
+cycle, in angle order, and returns one candidate record per angle. All
+counters are cleared in the cycle of the last scan read, so the next event's
+first hit reaches the counters in the following cycle.
+
+Tile port timing, counted from the cycle in which a word is on the tile's
+input pins:
+
+* the candidate of local angle i leaves the tile's output registers in cycle
+  9 + i after the end marker was on the pins, with ``candidate_valid`` high,
+  so the N\ :sub:`A` records leave on consecutive cycles;
+* the next event's first hit may be on the pins N\ :sub:`A` cycles after the
+  end marker;
+* ``hit_valid`` and ``hit_end`` are never high in the same cycle.
+
+Decision
+~~~~~~~~
+
+The candidate streams of the four tiles are collected at the east mouth of the
+channel. The top keeps the four best candidates of the event. For each record
+on arrival, in parallel with the selection, it forms the cut and the crossing
+azimuths.
+
+Two match units each hold one event: its four candidates, their crossings and
+the sampled thresholds. A match unit is reserved when the merger issues the
+event's merged end marker and released when the event's decision leaves (or
+when the event is dropped). While both match units are reserved the merger
+holds the next merged end marker, so no candidates arrive without a place to
+go. The hit FIFOs absorb that stall, and hit ready falls only when they fill.
+
+The cluster link is registered at its west port and carried east along the
+north margin by pipeline registers. Cluster events are written alternately
+into the two cluster buffers (256x32 single-port SRAMs). A third cluster event
+waits, by backpressure on ``cluster_ready``, until the older buffer is
+released. Clusters beyond 256 in one event are dropped and counted in
+``CLUSTERS_DROPPED``.
+
+A paired event's clusters are replayed from its buffer, one per cycle. The
+first read is issued early, so that the first cluster reaches the compare stage
+in the cycle in which the four candidates are final. The two match units can
+replay at the same time. Decisions leave in event order.
+
+Decision output. ``decision_valid`` is high for one cycle per decided event.
+``decision_veto`` and ``decision_track`` are valid in that cycle and zero in
+every other cycle.
+
+===========  =====================================================================
+Track bits   Content
+===========  =====================================================================
+31:24        event number, low 8 bits
+23           a candidate is described
+22:18        global angle
+17:13        bin
+12:10        upper count
+9:7          lower count
+6            passes the impact-parameter cut
+5            crosses the calorimeter
+4            a MIP cluster matches phi_plus
+3            a MIP cluster matches phi_minus
+2            vetoes
+1:0          rank
+===========  =====================================================================
+
+With no candidate, bits 23 to 0 are zero.
+
+Throughput and latency
+----------------------
+
+A tile is busy for (hits + N\ :sub:`A`) cycles per event, because the end
+marker's cycle is the first scan cycle and the clear shares the last. A
+192-hit event therefore takes 200 cycles at N\ :sub:`A` = 8, which is why
+N\ :sub:`A` cannot exceed 8. The merger adds no bubble, because end-of-event
+words and ring accesses take no hit slot.
+
+Latency is counted from the later of the three end-of-event words at its link
+input register to ``decision_valid``. The budget below includes one scan
+shadow, for an event whose first hit directly follows the previous event's
+end-of-event word.
+
+===================================================  ======
+Stage                                                Cycles
+===================================================  ======
+Input register, FIFO, merger head                    3
+Wait behind the previous event's scan                7
+Geometry read, x and y, broadcast register           5
+Channel and tile input register                      1
+r pipeline and bin decode to the counters            4
+Scan of 8 angles                                     8
+Best-bin selection and candidate register            3
+Channel and top capture                              1
+Top four complete, cut and crossings                 2
+Replay of 48 clusters, first read issued early       48
+Compare and accumulate after the last cluster        2
+Decision and output register                         2
+Total                                                86
+===================================================  ======
+
+The bound of 90 cycles holds with no backpressure, at most one hit per cycle
+across both links, at most 48 clusters, and the cluster end-of-event word no
+later than the later hit end-of-event word. Over a sequence of events, each
+event needs (hits + N\ :sub:`A`) cycles of the tiles and (clusters + 4) cycles
+of its match unit. Events that arrive faster than that build a backlog, and
+the events behind it wait for it. The sustained workload (200 cycles, 192 hits,
+48 clusters) leaves no backlog.
+
+Memories
+--------
+
+==================  =================================  ======================================
+Instance            Macro                              Use
+==================  =================================  ======================================
+Geometry table      RM_IHPSG13_1P_256x48_c2_bm_bist    {x0, y0, dx, dy} per entry, ring access
+Hit FIFO 0 and 1    RM_IHPSG13_2P_256x32_c2_bm_bist    port A writes, port B reads
+Cluster buffer 0/1  RM_IHPSG13_1P_256x32_c2_bm_bist    ping-pong by event
+==================  =================================  ======================================
+
+Geometry entry bits: 47:38 x0, 37:28 y0, 27:14 dx, 13:0 dy. The entry address
+is the hit word's bits 29:22 (barrel half, sector, layer).
+
+Read access at the slow corner is about 5.3 ns, so every SRAM output is
+registered by flops under its pins before any logic. Each SRAM is instantiated
+through a wrapper that ties A_DLY and B_DLY to 1, ties the BIST inputs off, and
+holds the memory enables low while ``scan_mode`` is high.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks the tiles, the SRAMs and all top logic except the ring
+node and the ring half of the bridge, which run on ``ring_clk``. The bridge
+carries one access at a time with a request toggle and an acknowledge toggle,
+each through a two-flop synchronizer. Address, write data and read data are
+held in registers that have no reset, and are stable while a toggle is in
+flight.
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain, and is bypassed while ``scan_mode`` is high. Both bridge halves are
+reset by either reset. The other domain's reset enters each half through a
+synchronizer for its assertion as well as its release, so it acts only at a
+clock edge of that half. Flops that drive SRAM enables and register write
+strobes are cleared synchronously. Flops that hold an SRAM's address, data and
+mask, or a register write's address and data, have no reset, so a reset never
+changes them while an access is in progress.
+
+The minimum length of each reset is 200 ns, which is 4 ring cycles and 26
+core cycles. It covers the two-flop release synchronizer, the other domain's
+two-flop assertion synchronizer and the deepest handshake in flight.
+
+=============================  ===================================================
+Reset                          Effect
+=============================  ===================================================
+``core_rst_n`` alone           All core logic returns to idle. Link ready outputs
+                               and ``decision_valid`` are low while it is asserted.
+                               The FIFOs, tiles and match units are emptied. The
+                               geometry table keeps its content, and the registers
+                               return to their reset values. A ring access in
+                               flight is answered with the status ``reset``.
+``ring_rst_n`` alone           The ring node and both bridge halves return to
+                               idle. The node forwards nothing and
+                               ``ring_out_valid`` is low. A ring write in flight
+                               either completes or has no effect. Core traffic
+                               continues undisturbed.
+Both                           Both of the above.
+=============================  ===================================================
+
+After a core reset in mid-traffic the senders continue where they stopped.
+The first event whose end-of-event words follow the release may be incomplete,
+and its decision is not defined. Every event whose words on all three links
+follow the first end-of-event word after the release, on every link, is
+decided exactly as the reference model decides it.
+
+Test
+----
+
+Every flop is a scan flop. Chains hold one clock domain each and at most about
+1,400 flops. Each tile brings two chains to its pins, and the top brings the
+eight tile chains and its own four (three core, one ring) to ``scan_in`` and
+``scan_out``. Clock gates are instantiated through a wrapper around
+sg13g2_slgcp_1 with its test enable on ``scan_en``, for counter groups in the
+tiles and for the FIFO, pipeline and register banks at the top.

@@ -1,0 +1,25 @@
+module cvt_sync #(
+  parameter int RESET_VALUE = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage  <= RESET_VALUE[0];
+      second_stage <= RESET_VALUE[0];
+    end else begin
+      first_stage  <= data_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign data_out = second_stage;
+
+endmodule
