@@ -74,7 +74,9 @@ Links
 
 The three links use valid/ready. A word is transferred in a cycle in which
 both valid and ready are high. Ready is driven from a register. Ready is low
-while the core is in reset.
+while the core is in reset, and rises in the third ``core_clk`` cycle after
+``core_rst_n`` rises, once the reset synchronizer has released. A word offered
+in that first cycle is taken.
 
 Hit word:
 
@@ -114,23 +116,33 @@ ready, so the receiver must always accept.
 Register ring
 -------------
 
-The ring carries byte-wide packets of seven bytes on ``ring_clk``. A byte is
-taken in each cycle in which ``ring_in_valid`` is high, and a packet is the
-next seven such bytes after the node leaves reset. The node sends its packets
-on ``ring_out_valid`` and ``ring_out_data`` as seven consecutive bytes.
+The ring carries byte-wide packets of seven bytes on ``ring_clk``, sent in
+seven consecutive cycles with ``ring_in_valid`` high. A packet starts at the
+first valid byte after a cycle with ``ring_in_valid`` low. A gap inside a packet
+discards the partial packet. After its reset the node ignores input until it
+has seen ``ring_in_valid`` low for one cycle, so a packet cut by a reset is
+never taken in part. The ring reset is released inside the node two
+``ring_clk`` edges after ``ring_rst_n`` rises, so the first packet that can be
+taken starts in the fourth ring cycle after the rise (two cycles of release and
+one idle cycle before it). A packet that starts earlier is ignored and gets no
+response. The node sends its packets on ``ring_out_valid`` and
+``ring_out_data`` as seven consecutive bytes with at least one idle cycle
+between packets.
 
 ======  =========================================================
 Byte    Content
 ======  =========================================================
-0       header: bit 7 response, bits 6:4 status, bit 0 write
+0       header: bit 7 response, bits 6:4 status, bits 3:1 node, bit 0 write
 1, 2    register address, high byte first
 3 to 6  data, high byte first
 ======  =========================================================
 
-A packet with bit 7 set is another node's response and is forwarded unchanged.
-A packet with bit 7 clear is a request to this block. It is answered by one
-response, with bit 7 set, the status below, the request's address and write
-bit, and the read data (for a read) or the write data (for a write).
+This block is node 0. A response (bit 7 set), or a request for another node
+(node field not 0), is forwarded unchanged. A request with node field 0 is a
+request to this block. It is answered by one
+response, with bit 7 set, the status below, the request's node, address and
+write bit, and the read data (for a read) or the write data exactly as sent
+(for a write). A read with status other than done returns zero data.
 
 ======  ==========  ====================================================
 Status  Name        Meaning
@@ -142,9 +154,11 @@ Status  Name        Meaning
 4       address     no register at this address, nothing done
 ======  ==========  ====================================================
 
-A master keeps one request outstanding and waits for its response before it
-sends the next request. The node queues at most two packets for output. A
-packet that arrives while that queue is full is dropped.
+The ring has one master, which keeps one request outstanding and waits for its
+response before it sends the next request. The node queues at most two
+packets for output. A packet that arrives while that queue is full is dropped.
+A reset of either domain can lose a request or its response, so the master
+repeats a request whose response does not arrive within its own time-out.
 
 Registers
 ---------
@@ -186,7 +200,9 @@ Ring write to a threshold register in the       The event sees the old value; th
 cycle in which an event samples thresholds      new one.
 Ring write to GEOMETRY_HIGH, then a request     GEOMETRY_HIGH holds the last value written or loaded;
 from another master                             one master must own the staging register.
-Two status counters increment in one cycle      Each counter is separate; no increment is lost.
+Several status pulses in one cycle              Every pulse is counted, up to three in one cycle on
+                                                one counter. A read in the cycle of an increment
+                                                returns the value before it.
 Cluster event arrives while both buffers hold   ``cluster_ready`` falls until the older buffer is
 unreplayed events                               released.
 End-of-event words of the two hit links in      Popped in any cycle; the merged end marker is issued

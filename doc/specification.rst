@@ -26,7 +26,7 @@ Register ring clock, 20 MHz (50 ns)    ``ring_clk``, asynchronous to ``core_clk`
 Resets, active low                     ``core_rst_n``, ``ring_rst_n``
 Modes                                  ``func`` (core 7.5 ns, ring 50 ns) and
                                        ``shift`` (scan shift, both clocks 40 ns)
-Angles per tile                        ``ANGLES_PER_TILE`` (N\ :sub:`A`), set to 8
+Angles per tile                        ``ANGLES_PER_TILE`` (N\ :sub:`A`), set to 6
 =====================================  ==============================================
 
 Number formats
@@ -65,8 +65,8 @@ The sums are formed without overflow. A hit whose x or y lies outside -512 to
 511 is out of range. It still takes its broadcast slot, but is broadcast with
 ``hit_valid`` low and counted in ``HITS_OUT_OF_RANGE``.
 
-Angles. The block covers 4·N\ :sub:`A` = 32 angles. Global angle a is
-θ\ :sub:`a` = a · 180° / 32, and tile t holds a = t·N\ :sub:`A` + i for local
+Angles. The block covers 4·N\ :sub:`A` = 24 angles. Global angle a is
+θ\ :sub:`a` = a · 180° / 24 = 7.5° · a, and tile t holds a = t·N\ :sub:`A` + i for local
 angle i. The constants are c[a] = round(512 cos θ\ :sub:`a`) and
 s[a] = round(512 sin θ\ :sub:`a`).
 
@@ -88,7 +88,7 @@ counters are both at least 1, the one with the highest score u + l, and the
 lowest bin number on a tie. An angle with no such bin has no candidate
 (``found`` is 0, and bin, upper and lower are reported as 0).
 
-Top four. Of the 32 angles' candidates with ``found`` set, the top keeps up to
+Top four. Of the 24 angles' candidates with ``found`` set, the top keeps up to
 four, ordered by score, highest first, then by lower global angle. Rank 0 is
 the best.
 
@@ -101,7 +101,7 @@ are::
    phi_plus  = (theta[a] + alpha[bin]) mod 1024
    phi_minus = (theta[a] - alpha[bin]) mod 1024
 
-with theta[a] = round(a · 512 / 32) = 16a and
+with theta[a] = round(a · 512 / 24) and
 alpha[bin] = round(arccos(r\ :sub:`c` / 150) · 1024 / 2π).
 
 Clusters. A cluster is a MIP when ``MIP_ENERGY_MIN`` <= energy <=
@@ -116,9 +116,10 @@ track word describes the first vetoing candidate in rank order, else the rank-0
 candidate, else no candidate.
 
 The threshold registers (``IP_CUT``, ``MIP_ENERGY_MIN``, ``MIP_ENERGY_MAX``,
-``AZIMUTH_WINDOW``) are sampled once per event, in the cycle in which its four
-candidates are final. A ring write that lands in that same cycle is seen from
-the next event on.
+``AZIMUTH_WINDOW``) are sampled once per event, in the cycle in which its first
+candidate records reach the top. The cut is formed on each record as it arrives,
+so it must use the sampled value. A ring write that lands in the sampling cycle
+is seen from the next event on.
 
 The reference model in model/ implements these rules bit-exactly and
 generates the angle, theta and crossing tables of the RTL.
@@ -152,7 +153,9 @@ Event pairing
 
 End-of-event words on all three links carry a 12-bit event number. Numbers are
 compared modulo 4096. Number m is behind n when (n − m) mod 4096 lies in 1
-to 2047.
+to 2048. At a difference of exactly 2048 each number is behind the other. The
+hit links then treat link 0 as behind, and cluster pairing treats the cluster
+event as behind.
 
 When the two hit links' numbers agree, the merged end marker starts the event's
 decision. When they differ, the hits already broadcast belong to two events.
@@ -162,21 +165,29 @@ leaves. The link that is behind then drops its words through its end-of-event
 word whose number equals the other link's (or is not behind it), because that
 event's hits on the other link are spent. Both links then start together at
 the following event. Each discarded event counts once in ``EVENTS_DROPPED``.
+Events that the behind link drops through are not counted, and a discarded
+event never takes a cluster event. Hits of a discarded event are broadcast, so
+its out-of-range hits are counted.
 
-On the cluster side, an event of the hit links (number n) is paired with the
-oldest complete cluster event (number m). If m equals n, the clusters are
+On the cluster side, pairing runs strictly in hit-event order. The oldest
+reserved event of the hit links (number n) is paired with the oldest complete
+cluster event (number m). If m equals n, the clusters are
 replayed against the event. If m is behind n, the cluster event is dropped and
 counted, and the next one is tried. If m is ahead of n, the hit event has no
-clusters and is dropped without a decision, and counted.
+clusters and is dropped without a decision, and counted. Clusters beyond 256
+are counted in every cluster event, including one dropped later.
 
 Geometry table access
 ~~~~~~~~~~~~~~~~~~~~~
 
-The geometry table is read and written from the ring only in merger cycles
-that issue no hit and hold no hit ready to issue: the scan shadow after a merged
-end marker, or an idle merger. A ring access therefore never delays a hit. A
-write takes effect from the first hit of the next event, because the shadow
-lies between events. An access that finds no such cycle within 1024 core
+The geometry table is read and written from the ring only between events: in
+a merger cycle that issues no hit, after a merged end marker (or reset) and
+before the next event's first hit is issued. That is the scan shadow, or an
+idle merger between events. The cycles in which a ready end marker
+waits for a free match unit count too, because all of that event's hits have
+been issued. A ring access therefore never delays a hit, and a write takes
+effect from the first hit of the next event. A merger that stops
+in the middle of an event, because a link stops sending, serves no access. An access that finds no such cycle within 1024 core
 cycles is abandoned, and answered on the ring with the status ``timeout``.
 
 Hough tile
@@ -253,15 +264,16 @@ Track bits   Content
 1:0          rank
 ===========  =====================================================================
 
-With no candidate, bits 23 to 0 are zero.
+With no candidate, bits 23 to 0 are zero. Bits 4 and 3 are zero for a candidate
+that does not cross the calorimeter.
 
 Throughput and latency
 ----------------------
 
 A tile is busy for (hits + N\ :sub:`A`) cycles per event, because the end
 marker's cycle is the first scan cycle and the clear shares the last. A
-192-hit event therefore takes 200 cycles at N\ :sub:`A` = 8, which is why
-N\ :sub:`A` cannot exceed 8. The merger adds no bubble, because end-of-event
+192-hit event therefore takes 198 cycles at N\ :sub:`A` = 6 and would take
+200 at 8, which is why N\ :sub:`A` cannot exceed 8. The merger adds no bubble, because end-of-event
 words and ring accesses take no hit slot.
 
 Latency is counted from the later of the three end-of-event words at its link
@@ -273,27 +285,41 @@ end-of-event word.
 Stage                                                Cycles
 ===================================================  ======
 Input register, FIFO, merger head                    3
-Wait behind the previous event's scan                7
+Wait behind the previous event's scan                6
 Geometry read, x and y, broadcast register           5
 Channel and tile input register                      1
 r pipeline and bin decode to the counters            4
-Scan of 8 angles                                     8
+Scan of 6 angles                                     6
 Best-bin selection and candidate register            3
 Channel and top capture                              1
 Top four complete, cut and crossings                 2
 Replay of 48 clusters, first read issued early       48
 Compare and accumulate after the last cluster        2
 Decision and output register                         2
-Total                                                86
+Total                                                83
 ===================================================  ======
 
+Latency is measured from the cycle in which the word is transferred at its
+port. The wait behind the previous scan is N\ :sub:`A` − 1 = 5 cycles when the
+previous event's later end-of-event word came in an earlier cycle than the new
+event's first hit, and 6 when both come in the same cycle on different links,
+which the table counts, so the worst total is 83.
+
 The bound of 90 cycles holds with no backpressure, at most one hit per cycle
-across both links, at most 48 clusters, and the cluster end-of-event word no
-later than the later hit end-of-event word. Over a sequence of events, each
-event needs (hits + N\ :sub:`A`) cycles of the tiles and (clusters + 4) cycles
-of its match unit. Events that arrive faster than that build a backlog, and
-the events behind it wait for it. The sustained workload (200 cycles, 192 hits,
-48 clusters) leaves no backlog.
+across both links, at most 48 clusters, the cluster end-of-event word no later
+than the later hit end-of-event word, and events spaced at least
+(hits + N\ :sub:`A`) cycles apart, counted from one event's first hit to the
+next event's first hit. Events that arrive faster than the tiles can take them
+build a backlog: the wait of each event grows by the shortfall of the one
+before, and latency past 90 is then expected. A match unit is reserved for
+about (26 + clusters) cycles from its end marker's commit, and a cluster buffer is
+held for about (27 + 2 · clusters) cycles. The sustained workload (200 cycles,
+192 hits, 48 clusters) leaves no backlog on either side.
+
+The cluster link must deliver an end-of-event word for every event. While
+cluster events are missing, both match units stay reserved, the merger holds
+the next end marker, and the hit links are backpressured once their FIFOs
+fill.
 
 Memories
 --------
@@ -320,7 +346,10 @@ Clocks and resets
 ``core_clk`` clocks the tiles, the SRAMs and all top logic except the ring
 node and the ring half of the bridge, which run on ``ring_clk``. The bridge
 carries one access at a time with a request toggle and an acknowledge toggle,
-each through a two-flop synchronizer. Address, write data and read data are
+each through a three-flop synchronizer. The other domain's reset reaches each
+half through a two-flop synchronizer, one flop shorter than the toggle's, and
+takes priority on the same edge. A toggle that changes because its own domain
+was reset is therefore never seen before that reset. Address, write data and read data are
 held in registers that have no reset, and are stable while a toggle is in
 flight.
 
@@ -359,6 +388,26 @@ The first event whose end-of-event words follow the release may be incomplete,
 and its decision is not defined. Every event whose words on all three links
 follow the first end-of-event word after the release, on every link, is
 decided exactly as the reference model decides it.
+
+Size
+----
+
+The tile was synthesized at each accepted angle count with the project's
+synthesis settings (ORFS Yosys with ``ABC_AREA``, kit Liberty, flattened).
+
+==============  ===========  ======================================
+N\ :sub:`A`     Tile cells   Note
+==============  ===========  ======================================
+8               24,142       2,797 flops, of which 1,536 counters
+7               21,624
+6               18,769       chosen
+==============  ===========  ======================================
+
+Six angles per tile come nearest the planned 16,000 cells, so
+``ANGLES_PER_TILE`` is 6. From the differences, a row (64 counters, their
+decode and two multipliers) costs about 2,700 cells and the rest of the tile
+about 2,650. The planned tile size is corrected to 18,800 cells, and the block to
+about 4 × 18,800 plus the top's own cells.
 
 Test
 ----

@@ -9,7 +9,7 @@ import math
 import sys
 from pathlib import Path
 
-ANGLES_PER_TILE = 8
+ANGLES_PER_TILE = 6
 TILES = 4
 ANGLES = TILES * ANGLES_PER_TILE
 BINS = 32

@@ -1,4 +1,5 @@
 module cvt_sync #(
+  parameter int STAGES      = 2,
   parameter int RESET_VALUE = 0
 ) (
   input  logic clk,
@@ -7,19 +8,16 @@ module cvt_sync #(
   output logic data_out
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic [STAGES-1:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage  <= RESET_VALUE[0];
-      second_stage <= RESET_VALUE[0];
+      stage <= {STAGES{RESET_VALUE[0]}};
     end else begin
-      first_stage  <= data_in;
-      second_stage <= first_stage;
+      stage <= {stage[STAGES-2:0], data_in};
     end
   end
 
-  assign data_out = second_stage;
+  assign data_out = stage[STAGES-1];
 
 endmodule

@@ -13,128 +13,96 @@ module hough_angle_table (
         sine = 11'h000;
       end
       6'd1: begin
-        cosine = 11'h1fe;
-        sine = 11'h032;
+        cosine = 11'h1fc;
+        sine = 11'h043;
       end
       6'd2: begin
-        cosine = 11'h1f6;
-        sine = 11'h064;
+        cosine = 11'h1ef;
+        sine = 11'h085;
       end
       6'd3: begin
-        cosine = 11'h1ea;
-        sine = 11'h095;
-      end
-      6'd4: begin
         cosine = 11'h1d9;
         sine = 11'h0c4;
       end
+      6'd4: begin
+        cosine = 11'h1bb;
+        sine = 11'h100;
+      end
       6'd5: begin
-        cosine = 11'h1c4;
-        sine = 11'h0f1;
-      end
-      6'd6: begin
-        cosine = 11'h1aa;
-        sine = 11'h11c;
-      end
-      6'd7: begin
-        cosine = 11'h18c;
-        sine = 11'h145;
+        cosine = 11'h196;
+        sine = 11'h138;
       end
       6'd16: begin
         cosine = 11'h16a;
         sine = 11'h16a;
       end
       6'd17: begin
-        cosine = 11'h145;
-        sine = 11'h18c;
+        cosine = 11'h138;
+        sine = 11'h196;
       end
       6'd18: begin
-        cosine = 11'h11c;
-        sine = 11'h1aa;
+        cosine = 11'h100;
+        sine = 11'h1bb;
       end
       6'd19: begin
-        cosine = 11'h0f1;
-        sine = 11'h1c4;
-      end
-      6'd20: begin
         cosine = 11'h0c4;
         sine = 11'h1d9;
       end
+      6'd20: begin
+        cosine = 11'h085;
+        sine = 11'h1ef;
+      end
       6'd21: begin
-        cosine = 11'h095;
-        sine = 11'h1ea;
-      end
-      6'd22: begin
-        cosine = 11'h064;
-        sine = 11'h1f6;
-      end
-      6'd23: begin
-        cosine = 11'h032;
-        sine = 11'h1fe;
+        cosine = 11'h043;
+        sine = 11'h1fc;
       end
       6'd32: begin
         cosine = 11'h000;
         sine = 11'h200;
       end
       6'd33: begin
-        cosine = 11'h7ce;
-        sine = 11'h1fe;
+        cosine = 11'h7bd;
+        sine = 11'h1fc;
       end
       6'd34: begin
-        cosine = 11'h79c;
-        sine = 11'h1f6;
+        cosine = 11'h77b;
+        sine = 11'h1ef;
       end
       6'd35: begin
-        cosine = 11'h76b;
-        sine = 11'h1ea;
-      end
-      6'd36: begin
         cosine = 11'h73c;
         sine = 11'h1d9;
       end
+      6'd36: begin
+        cosine = 11'h700;
+        sine = 11'h1bb;
+      end
       6'd37: begin
-        cosine = 11'h70f;
-        sine = 11'h1c4;
-      end
-      6'd38: begin
-        cosine = 11'h6e4;
-        sine = 11'h1aa;
-      end
-      6'd39: begin
-        cosine = 11'h6bb;
-        sine = 11'h18c;
+        cosine = 11'h6c8;
+        sine = 11'h196;
       end
       6'd48: begin
         cosine = 11'h696;
         sine = 11'h16a;
       end
       6'd49: begin
-        cosine = 11'h674;
-        sine = 11'h145;
+        cosine = 11'h66a;
+        sine = 11'h138;
       end
       6'd50: begin
-        cosine = 11'h656;
-        sine = 11'h11c;
+        cosine = 11'h645;
+        sine = 11'h100;
       end
       6'd51: begin
-        cosine = 11'h63c;
-        sine = 11'h0f1;
-      end
-      6'd52: begin
         cosine = 11'h627;
         sine = 11'h0c4;
       end
+      6'd52: begin
+        cosine = 11'h611;
+        sine = 11'h085;
+      end
       6'd53: begin
-        cosine = 11'h616;
-        sine = 11'h095;
-      end
-      6'd54: begin
-        cosine = 11'h60a;
-        sine = 11'h064;
-      end
-      6'd55: begin
-        cosine = 11'h602;
-        sine = 11'h032;
+        cosine = 11'h604;
+        sine = 11'h043;
       end
       default: begin
         cosine = 11'h000;
