@@ -148,3 +148,111 @@ Findings of the second review
        request outstanding.
      - RUN_WORKLOAD (ring traffic during the sustained workload) and
        RUN_RING_RESET.
+
+Findings of the review of the specification
+-------------------------------------------
+
+The specification, with its changes for the findings above, was reviewed
+again in the same way before the RTL was integrated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Ring packets were framed by counting bytes only. A ring reset released
+       in the middle of another node's packet made the node take its fifth
+       byte as a header, and every later packet was misframed by three bytes.
+     - serious
+     - A packet is seven bytes on consecutive valid cycles, a gap discards it,
+       and after reset the node waits for an idle cycle.
+     - RUN_RING_RESET (reset in the middle of packets, then exact responses).
+   * - 13
+     - Every request was taken as this block's, so a request for another node
+       on the ring was answered with status ``address`` and never forwarded.
+     - serious
+     - Header bits 3:1 carry the node, this block is node 0, and other
+       requests are forwarded unchanged.
+     - RUN_WORKLOAD ring traffic. Forwarding is not driven by the top-level
+       bench (listed as open in the README).
+   * - 14
+     - The cut was formed on each record as it arrived, but the thresholds
+       were sampled later, when the four candidates were final. A write of
+       ``IP_CUT`` between the two decided the event against two values.
+     - moderate
+     - The cut is formed on the final four candidates, in the cycle in which
+       every threshold is sampled.
+     - RUN_CORNERS (threshold writes between events).
+   * - 15
+     - A geometry write in an idle merger cycle in the middle of an event
+       applied to that event's later hits.
+     - moderate
+     - Geometry accesses are granted only between events, after a merged end
+       marker and before the next event's first hit.
+     - RUN_WORKLOAD and the ingress unit's own bench.
+   * - 16
+     - A reset cleared a toggle flop, and the change could pass its
+       synchronizer one edge before the reset passed its own, so the other
+       half answered ``done`` with stale data or replayed the last access.
+     - moderate
+     - Toggle synchronizers have three flops and the other domain's reset
+       two, and the reset wins on the same edge.
+     - RUN_WRITE_RESET. Metastability is not simulated, so the ordering
+       rests on the synchronizer lengths.
+   * - 17
+     - Events sent back to back, each 8 cycles shorter than the tiles need,
+       let the wait grow by 7 cycles an event and reached 93 cycles within
+       the requirement's stated assumptions.
+     - moderate
+     - The specification states the spacing of (hits + N\ :sub:`A`) cycles
+       that the 90-cycle bound needs.
+     - Not a design change. The cases are generated with the spacing checked.
+   * - 18
+     - A silent cluster link kept both match units reserved for ever and
+       stalled the hit links.
+     - moderate
+     - Specified as the expected behaviour. The cluster link must deliver an
+       end-of-event word for every event.
+     - RUN_LATE_CLUSTERS (hit ready falls while clusters are 600 cycles late).
+   * - 19
+     - The plan gave no floorplan, clock tree, power grid or IR split.
+     - moderate
+     - Added to the specification with the first placed results.
+     - Placement runs of both levels (runs/).
+   * - 20
+     - The worst wait behind the previous scan is one cycle longer when the
+       previous end-of-event word and the new first hit share a cycle.
+     - minor
+     - The budget counts it.
+     - RUN_BACK_TO_BACK.
+   * - 21
+     - Event numbers exactly 2048 apart were neither behind nor ahead, so every
+       later event was discarded and cluster pairing stopped.
+     - minor
+     - Behind is 1 to 2048, and the tie at 2048 is broken (link 0, or the
+       cluster event, is behind).
+     - The model's own checks. The bench does not drive a 2048 difference.
+   * - 22
+     - Several counter increments in one cycle, a read during an increment and
+       the drop count of a lost end-of-event word were unspecified.
+     - minor
+     - Specified in the interface document.
+     - RUN_CORNERS (counter read-back).
+   * - 23
+     - The order in which the two match units pair was not stated, so a later
+       event could drop an earlier event's cluster event.
+     - minor
+     - Pairing runs strictly in hit-event order.
+     - RUN_CLUSTER_LAG and RUN_MISMATCH.
+   * - 24
+     - The throughput statement for a match unit (clusters + 4) was wrong, and
+       three ring masters could overflow the node's output queue.
+     - minor
+     - Corrected reservation time. The ring has one master with one request
+       outstanding.
+     - Specification only.

@@ -116,10 +116,10 @@ track word describes the first vetoing candidate in rank order, else the rank-0
 candidate, else no candidate.
 
 The threshold registers (``IP_CUT``, ``MIP_ENERGY_MIN``, ``MIP_ENERGY_MAX``,
-``AZIMUTH_WINDOW``) are sampled once per event, in the cycle in which its first
-candidate records reach the top. The cut is formed on each record as it arrives,
-so it must use the sampled value. A ring write that lands in the sampling cycle
-is seen from the next event on.
+``AZIMUTH_WINDOW``) are sampled once per event, in the cycle in which its four
+candidates are final. The cut and the window bounds are formed on the final
+four in that same cycle, so every threshold of an event comes from one cycle. A
+ring write that lands in the sampling cycle is seen from the next event on.
 
 The reference model in model/ implements these rules bit-exactly and
 generates the angle, theta and crossing tables of the RTL.
@@ -221,8 +221,7 @@ Decision
 
 The candidate streams of the four tiles are collected at the east mouth of the
 channel. The top keeps the four best candidates of the event. For each record
-on arrival, in parallel with the selection, it forms the cut and the crossing
-azimuths.
+on arrival, in parallel with the selection, it forms the crossing azimuths.
 
 Two match units each hold one event: its four candidates, their crossings and
 the sampled thresholds. A match unit is reserved when the merger issues the

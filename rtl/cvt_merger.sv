@@ -53,6 +53,7 @@ module cvt_merger #(
   logic                   issue_link;
   logic                   last_link;
   logic                   commit;
+  logic                   slot_free;
   logic [11:0]            difference;
   logic                   mismatch;
   logic                   link1_behind;
@@ -153,16 +154,31 @@ module cvt_merger #(
 
   // merged end marker
   assign shadow = (shadow_count != '0);
-  assign commit = link_done[0] & link_done[1] & ~shadow & event_slot_free;
+  assign commit = link_done[0] & link_done[1] & ~shadow & slot_free;
 
   // a difference of exactly 2048 puts link 0 behind
   assign difference   = number_now[1] - number_now[0];
   assign mismatch     = (difference != 12'd0);
   assign link1_behind = difference[11] & (difference != 12'h800);
 
-  assign event_reserve = commit;
-  assign event_number  = number_now[0];
-  assign event_discard = mismatch;
+  // reservation registers at both ends of the channel
+  // The reservation and the free flag each cross the die through a register,
+  // so the merger sees a slot taken three cycles after its commit. Commits are
+  // at least ANGLES_PER_TILE cycles apart, so the stale flag is never used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free     <= 1'b0;
+      event_reserve <= 1'b0;
+    end else begin
+      slot_free     <= event_slot_free;
+      event_reserve <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_number  <= number_now[0];
+    event_discard <= mismatch;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,66 @@
+include = "signoff/pasni_cvt.limits.toml"
+design = "designs/pasni_cvt.json"
+
+[files]
+synth = "build/pasni_cvt/synth.v"
+odb = "build/pasni_cvt/final.odb"
+gds = "build/pasni_cvt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pasni_cvt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pasni_cvt.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "hough_tile"
+lef = "build/hough_tile/views/hough_tile.lef"
+gds = "build/hough_tile/final.gds"
+lib = { slow = "build/hough_tile/views/hough_tile_slow.lib", typical = "build/hough_tile/views/hough_tile_typ.lib", fast = "build/hough_tile/views/hough_tile_fast.lib" }
+report = "build/signoff/hough_tile"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement, and the RTL ties scan_out[11:8] low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset also enters the other domain's bridge half through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_bridge.request_toggle", "u_registers.u_bridge.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_bridge.request_write", "u_ring_node.u_bridge.request_address", "u_ring_node.u_bridge.request_data",
+        "u_registers.u_bridge.acknowledge_status", "u_registers.u_bridge.acknowledge_data"]
+reason = "held in registers without reset while a toggle is in flight, and read after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan mode hands both raw resets straight to the flops"
