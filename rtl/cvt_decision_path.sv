@@ -1,5 +1,5 @@
 module cvt_decision_path #(
-  parameter int ANGLES_PER_TILE = 8
+  parameter int ANGLES_PER_TILE = 6
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -31,8 +31,8 @@ module cvt_decision_path #(
   output logic [31:0]     decision_track
 );
 
-  logic             record_early;
-  logic             record_last;
+  logic             records_complete;
+  logic             list_final;
   logic [3:0]       list_valid;
   logic [3:0][4:0]  list_angle;
   logic [3:0][4:0]  list_bin;
@@ -54,7 +54,7 @@ module cvt_decision_path #(
   logic             pair_pointer;
   logic             cluster_pointer;
   logic             oldest;
-  logic             load_pending;
+  logic             sorted_target;
   logic             load_target;
 
   logic [1:0]       reserve_unit;
@@ -101,25 +101,25 @@ module cvt_decision_path #(
   cvt_top_four #(
     .ANGLES_PER_TILE (ANGLES_PER_TILE)
   ) u_top_four (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .candidate_valid (candidate_valid),
-    .candidate_found (candidate_found),
-    .candidate_angle (candidate_angle),
-    .candidate_bin   (candidate_bin),
-    .candidate_upper (candidate_upper),
-    .candidate_lower (candidate_lower),
-    .record_early    (record_early),
-    .record_last     (record_last),
-    .list_valid      (list_valid),
-    .list_angle      (list_angle),
-    .list_bin        (list_bin),
-    .list_upper      (list_upper),
-    .list_lower      (list_lower),
-    .list_crosses    (list_crosses),
-    .list_phi_plus   (list_phi_plus),
-    .list_phi_minus  (list_phi_minus)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .candidate_valid  (candidate_valid),
+    .candidate_found  (candidate_found),
+    .candidate_angle  (candidate_angle),
+    .candidate_bin    (candidate_bin),
+    .candidate_upper  (candidate_upper),
+    .candidate_lower  (candidate_lower),
+    .records_complete (records_complete),
+    .list_final       (list_final),
+    .list_valid       (list_valid),
+    .list_angle       (list_angle),
+    .list_bin         (list_bin),
+    .list_upper       (list_upper),
+    .list_lower       (list_lower),
+    .list_crosses     (list_crosses),
+    .list_phi_plus    (list_phi_plus),
+    .list_phi_minus   (list_phi_minus)
   );
 
   // thresholds applied in the cycle the list is final
@@ -142,20 +142,20 @@ module cvt_decision_path #(
 
   // reservation and candidate streams, both in event order
   assign reserve_unit = {event_reserve & reserve_pointer, event_reserve & ~reserve_pointer};
-  assign early_unit   = {record_early & stream_pointer, record_early & ~stream_pointer};
-  assign load_unit    = {load_pending & load_target, load_pending & ~load_target};
+  assign early_unit   = {records_complete & stream_pointer, records_complete & ~stream_pointer};
+  assign load_unit    = {list_final & load_target, list_final & ~load_target};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_pointer <= 1'b0;
       stream_pointer  <= 1'b0;
-      load_pending    <= 1'b0;
+      sorted_target   <= 1'b0;
       load_target     <= 1'b0;
     end else begin
       reserve_pointer <= reserve_pointer ^ event_reserve;
-      stream_pointer  <= stream_pointer ^ record_last;
-      load_pending    <= record_last;
-      load_target     <= stream_pointer;
+      stream_pointer  <= stream_pointer ^ records_complete;
+      sorted_target   <= stream_pointer;
+      load_target     <= sorted_target;
     end
   end
 
@@ -166,8 +166,9 @@ module cvt_decision_path #(
   assign pair_skip         = hit_pending & hit_discard;
   assign pair_compare      = hit_pending & ~hit_discard & buffer_waiting[cluster_pointer];
   assign pair_accept       = pair_compare & (number_difference == 12'd0);
-  assign drop_cluster      = pair_compare & (number_difference != 12'd0) & ~number_difference[11];
-  assign drop_hit          = pair_compare & number_difference[11];
+  assign drop_hit          = pair_compare & number_difference[11] & (number_difference[10:0] != 11'd0);
+  // a difference of exactly 2048 counts the cluster event as behind
+  assign drop_cluster      = pair_compare & ~pair_accept & ~drop_hit;
 
   assign accept_unit = {pair_accept & pair_pointer, pair_accept & ~pair_pointer};
   assign drop_unit   = {(pair_skip | drop_hit) & pair_pointer, (pair_skip | drop_hit) & ~pair_pointer};

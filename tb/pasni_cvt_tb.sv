@@ -378,7 +378,7 @@ module pasni_cvt_tb;
         $isunknown({link_ready, decision_valid, decision_veto, decision_track, ring_out_valid}))
       fail("an output is unknown after reset");
 
-    if (decision_valid === 1'b1) begin
+    if (decision_valid === 1'b1 && core_edges >= 2) begin
       progress++;
       check_decision();
     end else if (core_edges >= 2 && (decision_veto !== 1'b0 || decision_track !== 32'd0)) begin
@@ -1290,6 +1290,11 @@ module pasni_cvt_tb;
     link_data <= '{3{32'd0}};
     ring_in_valid = 1'b0;
     ring_in_data = 8'd0;
+
+    // both resets fall after time zero, so asynchronously reset flops act from a random start
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
 
