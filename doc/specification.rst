@@ -291,9 +291,9 @@ r pipeline and bin decode to the counters            4
 Scan of 6 angles                                     6
 Best-bin selection and candidate register            3
 Channel and top capture                              1
-Top four complete, cut and crossings                 2
+Top four complete, cut and crossings                 3
 Replay of 48 clusters, first read issued early       48
-Compare and accumulate after the last cluster        2
+Compare and accumulate after the last cluster        1
 Decision and output register                         2
 Total                                                83
 ===================================================  ======
@@ -387,6 +387,56 @@ The first event whose end-of-event words follow the release may be incomplete,
 and its decision is not defined. Every event whose words on all three links
 follow the first end-of-event word after the release, on every link, is
 decided exactly as the reference model decides it.
+
+Floorplan
+---------
+
+Tile. The tile is square, with every signal pin on its north edge: the hit
+pins at the west end, the candidate pins at the east end and the clock, reset,
+index and scan pins between them. The bit-slice array is one row per angle and
+one column per bin. The placement script puts each row's 64 counters and 64
+one-hot bits in their bin columns, and the row's hit copy and r registers at
+the row's west end, as fixed instances before global placement. The placer
+fills the rest around them. Signals route on Metal1 to Metal4. The grid is
+Metal1 rails, Metal4 straps of 1.0 um at a 40 um pitch that tie the rails up,
+and Metal5 straps of 4.0 um at a 40 um pitch, which are the tile's supply pins.
+
+The core is sized from the synthesized cell area, the growth to the routed
+database (scan flops, tie cells, the clock tree and repair) and the 58% target.
+The first pass grew by a factor of 1.46 from the netlist that the floorplan
+reads to the routed database, against 1.3 allowed for, and routed at 64.8% in
+a 683.5 by 680.4 um core. A core of about 720 um on a side gives 58% with the
+same cells.
+
+Top. The core is twice as wide as tall. The four tiles form a 2 by 2 block in
+the middle with 30 um channels. The south tiles are placed R0 and the north
+tiles MX, so every tile's pins face the horizontal channel between the rows.
+Hits run east along that channel from the merger, and candidates run east to
+the decision logic. The west region holds the link inputs, both hit FIFOs (on
+the north and south edges, pins facing the logic between them), the geometry
+table above the channel mouth, the merger and the ring node near the south
+edge. The east region holds the candidate collection, the top four, the
+crossing logic, the match units and the output registers, with the cluster
+buffers on the north and south edges. SRAM pins face the logic that reads
+them. Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5
+straps over the SRAMs that cross their Metal4 supply pins, TopMetal1 straps
+that also cross the tiles' Metal5 pins, and TopMetal2 straps, which are the
+block's supply pins.
+
+Utilization counts standard cells and macros (tiles and SRAMs at the top)
+over the core. At 52% with the 0.36 mm2 of SRAM and four tiles, the first
+placed top was 3142.5 by 1581.3 um. Counting the top's own cells alone against
+the area left by the tiles cannot reach 52%, because a 2:1 outline with square
+tiles leaves a region about as large as the tiles themselves.
+
+Static IR drop is shared between the levels, whose drops add: 2.0% of the
+supply in the tile and 1.0% at the top, within the 3% per rail.
+
+Clock tree. The tile's tree is built through its counter-group clock gates,
+with clusters of at most eight sinks (the kit's fanout limit). The top's tree
+balances its own registers, the SRAM clock pins and the four tile clock pins
+against the insertion delay that the tile's Liberty gives (about 1.2 ns at the
+slow corner in the first pass).
 
 Size
 ----

@@ -6,7 +6,10 @@ module cvt_top_four #(
   input  logic            scan_en,
   input  logic [3:0]      candidate_valid,
   input  logic [3:0]      candidate_found,
+  // a tile holds at most eight angles, so bit 3 of its local angle is always zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][3:0] candidate_angle,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][4:0] candidate_bin,
   input  logic [3:0][2:0] candidate_upper,
   input  logic [3:0][2:0] candidate_lower,
@@ -26,7 +29,7 @@ module cvt_top_four #(
 
   logic [3:0]             capture_valid;
   logic [3:0]             capture_found;
-  logic [3:0][3:0]        capture_angle;
+  logic [3:0][2:0]        capture_angle;
   logic [3:0][4:0]        capture_bin;
   logic [3:0][2:0]        capture_upper;
   logic [3:0][2:0]        capture_lower;
@@ -94,7 +97,9 @@ module cvt_top_four #(
 
   always_ff @(posedge clk) begin
     capture_found <= candidate_found;
-    capture_angle <= candidate_angle;
+    for (int tile = 0; tile < 4; tile++) begin
+      capture_angle[tile] <= candidate_angle[tile][2:0];
+    end
     capture_bin   <= candidate_bin;
     capture_upper <= candidate_upper;
     capture_lower <= candidate_lower;
