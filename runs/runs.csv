@@ -4,3 +4,4 @@ tile-a6-index-bound,2026-12-22,hough_tile,placed,-0.158,-0.309,0.049,,,481692
 tile-a6-static-index,2026-12-22,hough_tile,placed,0.909,0.000,0.049,,,481692
 tile-a6-stitched,2026-12-22,hough_tile,placed,0.868,0.000,0.049,,,481692
 top-first,2026-12-22,pasni_cvt,placed,-0.531,-4.602,-1.338,,,4969173
+top-registered-reservation,2026-12-22,pasni_cvt,placed,0.002,0.000,-0.265,,,4969173
