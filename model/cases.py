@@ -617,6 +617,336 @@ def mismatch():
     return case
 
 
+# sweep of sparse events, chosen against a fault model of the counters
+
+PLANE_LEVELS = 17
+PLANE_SPACING_CM = 30
+SWEEP_EVENTS = 90
+SWEEP_TRIALS = 600
+SWEEP_HITS_MAX = 64
+VETO_BINS = {9, 10, 11, 20, 21, 22}
+GROUP_BINS = 8
+COUNT_CHOICES = (1, 2, 3, 4, 5, 6, 7, 9)
+# single-column faults that random events seldom expose, each with a line that shows it
+SWEEP_WANTED = (
+    (("select", 1, 2, 1, 2, "stuck1"), (6, 2, 3, 1)),
+    ((17, 22, 0, "sum", 1, "stuck0"), (17, 22, 1, 3)),
+    ((13, 17, 0, "wrap"), (13, 17, 9, 3)),
+    ((8, 27, 1, "hold", 2, "stuck1"), (8, 27, 3, 1)),
+    ((5, 5, 1, "zero"), (5, 5, 3, 4)),
+    ((5, 9, 0, "zero"), (5, 9, 4, 3)),
+)
+
+
+def plane_entries():
+    """Rows of 256 strips 4 cm apart over the whole x range, at upper and lower heights."""
+    rows = []
+    for level in range(PLANE_LEVELS):
+        for y0 in (PLANE_SPACING_CM * level, -1 - PLANE_SPACING_CM * level):
+            rows.append(model.Entry(-512 + level % 4, y0, 1024, 0))
+    return rows
+
+
+def forced(value, bit, mode):
+    if mode == "stuck0":
+        return value & ~bit & 7
+    if mode == "stuck1":
+        return value | bit
+    return value ^ bit
+
+
+FORCE_MODES = ("stuck0", "stuck1", "inverted")
+COUNTER_FAULTS = (("zero",), ("seven",), ("wrap",)) + tuple(
+    (place, bit, mode) for place in ("output", "sum", "hold") for bit in (1, 2, 4) for mode in FORCE_MODES)
+
+
+def counter_value(ticks, fault=None):
+    """Count at the scan after the clock group's ticks (True where this counter increments)."""
+    kind = fault[0] if fault else None
+    if kind == "zero":
+        return 0
+    if kind == "seven":
+        return 7
+
+    def at(place, value):
+        return forced(value, fault[1], fault[2]) if kind == place else value
+
+    state = 0
+    for increment in ticks:
+        count = at("output", state)
+        if increment and (count != 7 or kind == "wrap"):
+            state = at("sum", (count + 1) & 7)
+        else:
+            state = at("hold", count)
+    return at("output", state)
+
+
+_fault_values = {}
+
+
+def faulty_values(ticks):
+    """Read values of one counter under every counter fault, as {value: [faults]}."""
+    # a run of holds acts once when stuck and by its parity when inverted
+    short = []
+    run = 0
+    for increment in list(ticks) + [True]:
+        if increment:
+            short += [False] * (2 - run % 2 if run else 0) + [True]
+            run = 0
+        else:
+            run += 1
+    key = tuple(short[:-1])
+    if key not in _fault_values:
+        values = {}
+        for fault in COUNTER_FAULTS:
+            values.setdefault(counter_value(key, fault), []).append(fault)
+        _fault_values[key] = values
+    return _fault_values[key]
+
+
+NONE_FOUND = (0, 99, 0, 0, 0)
+
+
+def better(first, second):
+    """The lower index (first) keeps a tie."""
+    return second if second[0] > first[0] else first
+
+
+class SweepScan:
+    """Counters of one event and its track word fields, with and without one fault."""
+
+    def __init__(self, points, clusters=(), thresholds=model.Thresholds()):
+        self.clusters = clusters
+        self.thresholds = thresholds
+        self.vetoing = {}
+        self.groups = []
+        self.counts = []
+        self.bests = []
+        self.prefix = []
+        self.suffix = []
+        for angle in range(tables.ANGLES):
+            groups = [[] for _ in range(tables.BINS // GROUP_BINS)]
+            for x, y in points:
+                bin_index = model.bin_of(model.radius(x, y, angle))
+                if bin_index is not None:
+                    groups[bin_index // GROUP_BINS].append((bin_index, 0 if y >= 0 else 1))
+            counts = [[0] * tables.BINS for _ in range(2)]
+            for group in groups:
+                for bin_index, hemisphere in group:
+                    counts[hemisphere][bin_index] = min(counts[hemisphere][bin_index] + 1, model.COUNTER_MAX)
+            entries = [self.entry(angle, bin_index, counts[0][bin_index], counts[1][bin_index])
+                       for bin_index in range(tables.BINS)]
+            prefix = [NONE_FOUND]
+            for entry in entries:
+                prefix.append(better(prefix[-1], entry))
+            suffix = [NONE_FOUND]
+            for entry in reversed(entries):
+                suffix.append(better(entry, suffix[-1]))
+            suffix.reverse()
+            self.groups.append(groups)
+            self.counts.append(counts)
+            self.prefix.append(prefix)
+            self.suffix.append(suffix)
+            self.bests.append(prefix[-1])
+        self.ranked = sorted((best for best in self.bests if best[0]), key=lambda best: (-best[0], best[1]))
+        self.outcome = self.decide(self.ranked)
+
+    @staticmethod
+    def entry(angle, bin_index, upper, lower):
+        if upper and lower:
+            return (upper + lower, angle * tables.BINS + bin_index, bin_index, upper, lower)
+        return NONE_FOUND
+
+    def changed_best(self, angle, bin_index, upper, lower):
+        entry = self.entry(angle, bin_index, upper, lower)
+        return better(better(self.prefix[angle][bin_index], entry), self.suffix[angle][bin_index + 1])
+
+    def vetoes(self, angle, bin_index):
+        if (angle, bin_index) not in self.vetoing:
+            candidate = model.Candidate(angle, bin_index, 1, 1)
+            self.vetoing[(angle, bin_index)] = model.judge(candidate, 0, self.clusters, self.thresholds).vetoes
+        return self.vetoing[(angle, bin_index)]
+
+    def decide(self, ranked):
+        """Veto, rank and candidate fields of the track word."""
+        ranked = sorted((best for best in ranked if best[0]), key=lambda best: (-best[0], best[1]))
+        for rank, best in enumerate(ranked[:model.CANDIDATES]):
+            if self.vetoes(best[1] // tables.BINS, best[2]):
+                return (1, rank) + best[1:]
+        return (0, 0) + ranked[0][1:] if ranked else (0,)
+
+    def decide_with(self, changes):
+        changed = {angle for angle, best in changes if best != self.bests[angle]}
+        if not changed:
+            return self.outcome
+        kept = [best for best in self.ranked if best[1] // tables.BINS not in changed][:model.CANDIDATES]
+        return self.decide(kept + [best for angle, best in changes if angle in changed])
+
+    def kills(self):
+        """Faults of the fault model that change the track word of this event."""
+        killed = set()
+        for angle in range(tables.ANGLES):
+            counts = self.counts[angle]
+            for bin_index in range(tables.BINS):
+                for hemisphere in (0, 1):
+                    if not counts[1 - hemisphere][bin_index]:
+                        continue
+                    group = self.groups[angle][bin_index // GROUP_BINS]
+                    ticks = [item == (bin_index, hemisphere) for item in group]
+                    good = counts[hemisphere][bin_index]
+                    for value, faults in faulty_values(ticks).items():
+                        if value == good:
+                            continue
+                        pair = [counts[0][bin_index], counts[1][bin_index]]
+                        pair[hemisphere] = value
+                        if self.decide_with([(angle, self.changed_best(angle, bin_index, *pair))]) != self.outcome:
+                            killed.update((angle, bin_index, hemisphere) + fault for fault in faults)
+        for tile in range(tables.TILES):
+            angles = range(tile * tables.ANGLES_PER_TILE, (tile + 1) * tables.ANGLES_PER_TILE)
+            for bin_index in range(tables.BINS):
+                for hemisphere in (0, 1):
+                    if not any(self.counts[angle][1 - hemisphere][bin_index] for angle in angles):
+                        continue
+                    for bit in (1, 2, 4):
+                        for mode in ("stuck0", "stuck1"):
+                            changes = []
+                            for angle in angles:
+                                pair = [self.counts[angle][0][bin_index], self.counts[angle][1][bin_index]]
+                                value = forced(pair[hemisphere], bit, mode)
+                                if value != pair[hemisphere] and pair[1 - hemisphere]:
+                                    pair[hemisphere] = value
+                                    changes.append((angle, self.changed_best(angle, bin_index, *pair)))
+                            if changes and self.decide_with(changes) != self.outcome:
+                                killed.add(("select", tile, bin_index, hemisphere, bit, mode))
+        return killed
+
+    def reported(self):
+        return {(angle, best[2]) for angle, best in enumerate(self.bests) if best[0]}
+
+
+class SweepPlanner:
+    """Random sparse events on the plane rows, picked greedily by the faults they expose."""
+
+    def __init__(self, rng, rows):
+        self.rng = rng
+        self.pools = [[([], []) for _ in range(tables.BINS)] for _ in range(tables.ANGLES)]
+        self.positions = {}
+        self.plane = []
+        for value, entry in rows:
+            for strip in range(geometry.STRIPS):
+                x, y, in_range = model.hit_position(entry, strip)
+                assert in_range
+                self.positions[(value, strip)] = (x, y)
+                self.plane.append((value, strip))
+                for angle in range(tables.ANGLES):
+                    bin_index = model.bin_of(model.radius(x, y, angle))
+                    if bin_index is not None:
+                        self.pools[angle][bin_index][0 if y >= 0 else 1].append((value, strip))
+        self.reachable = {angle: [bin_index for bin_index in range(tables.BINS)
+                                  if all(self.pools[angle][bin_index])] for angle in range(tables.ANGLES)}
+        self.angles = [angle for angle in range(tables.ANGLES) if self.reachable[angle]]
+
+    def line(self, angle, bin_index, upper, lower):
+        pool_upper, pool_lower = self.pools[angle][bin_index]
+        return self.rng.choices(pool_upper, k=upper) + self.rng.choices(pool_lower, k=lower)
+
+    def split(self, score):
+        upper = self.rng.randint(max(1, score - 7), min(7, score - 1))
+        return upper, score - upper
+
+    def quiet(self, count):
+        return [(self.rng.randint(100, 1023), self.rng.randrange(tables.AZIMUTH_UNITS)) for _ in range(count)]
+
+    def attempt(self, thresholds, target=None):
+        """One event whose described candidate is a chosen line, or None."""
+        rng = self.rng
+        if target:
+            angle, bin_index, upper, lower = target
+            vetoing = angle >= 3 and bin_index in VETO_BINS and rng.random() < 0.5
+        else:
+            vetoing = rng.random() < 0.5
+            if vetoing:
+                # the line vetoes from rank 3 behind three lines of equal or one higher score
+                angle = rng.choice([angle for angle in self.angles
+                                    if angle >= 3 and set(self.reachable[angle]) & VETO_BINS])
+                bin_index = rng.choice(sorted(set(self.reachable[angle]) & VETO_BINS))
+            else:
+                angle = rng.choice(self.angles)
+                bin_index = rng.choice(self.reachable[angle])
+            upper = rng.choice(COUNT_CHOICES)
+            lower = rng.choice(COUNT_CHOICES)
+        score = min(upper, 7) + min(lower, 7)
+        hits = self.line(angle, bin_index, upper, lower)
+        clusters = self.quiet(2)
+
+        if vetoing:
+            for other in rng.sample([other for other in self.angles if other != angle], 3):
+                ahead = score + (other > angle)
+                if ahead > 14:
+                    return None
+                hits += self.line(other, rng.choice(self.reachable[other]), *self.split(ahead))
+            plus, minus = model.crossings(angle, bin_index)
+            clusters += [(rng.randint(26, 60), plus), (rng.randint(26, 60), minus)]
+            rng.shuffle(clusters)
+        elif rng.random() < 0.3 and score <= 12:
+            # a tie that the line must win, on a higher bin or a higher angle
+            other = angle if rng.random() < 0.5 else rng.choice(self.angles)
+            bins = [bin_other for bin_other in self.reachable[other]
+                    if (other, bin_other) > (angle, bin_index) and abs(bin_other - bin_index) > 1]
+            if bins:
+                hits += self.line(other, rng.choice(bins), *self.split(score))
+
+        # weaker lines and heavy points of one hemisphere
+        for _ in range(rng.randint(0, 3)):
+            if score < 3:
+                break
+            other = rng.choice(self.angles)
+            hits += self.line(other, rng.choice(self.reachable[other]), *self.split(rng.randint(2, min(score - 1, 6))))
+        for _ in range(rng.randint(0, 4)):
+            hits += [rng.choice(self.plane)] * rng.randint(2, 9)
+        if len(hits) > SWEEP_HITS_MAX:
+            return None
+        rng.shuffle(hits)
+
+        scan = SweepScan([self.positions[hit] for hit in hits], clusters, thresholds)
+        wanted = (int(vetoing), 3 if vetoing else 0, angle * tables.BINS + bin_index, bin_index,
+                  min(upper, 7), min(lower, 7))
+        if scan.outcome != wanted:
+            return None
+        return hits, clusters, scan
+
+    def plan(self, events, trials, thresholds, wanted=()):
+        chosen = []
+        for fault, target in wanted:
+            for _ in range(400):
+                result = self.attempt(thresholds, target)
+                if result is not None and fault in result[2].kills():
+                    hits, clusters, scan = result
+                    chosen.append((hits, clusters, scan, scan.kills(), scan.reported()))
+                    break
+            else:
+                raise RuntimeError(f"no sweep event exposes {fault}")
+        pool = []
+        while len(pool) < trials:
+            result = self.attempt(thresholds)
+            if result is not None:
+                hits, clusters, scan = result
+                pool.append((hits, clusters, scan, scan.kills(), scan.reported()))
+        killed = set().union(*(item[3] for item in chosen))
+        reported = set().union(*(item[4] for item in chosen))
+        while len(chosen) < events:
+            def gain(item):
+                return len(item[3] - killed) + 12 * len(item[4] - reported)
+            best = max(pool, key=gain)
+            if gain(best) == 0:
+                break
+            pool.remove(best)
+            chosen.append(best)
+            killed |= best[3]
+            reported |= best[4]
+        return chosen, killed, reported
+
+
 def corners():
     case = Case("corners", 1005)
     rng = case.rng
@@ -856,6 +1186,21 @@ def corners():
             written = ", ".join(f"{name} = {value & THRESHOLD_FIELDS[name][1]}" for name, value in writes)
             case.notes.append(f"{written} first seen by event {decision.number}")
 
+    # sweep of sparse events, each described by a chosen line
+    rows = [(add_special(entry), entry) for entry in plane_entries()]
+    planner = SweepPlanner(rng, rows)
+    chosen, killed, _ = planner.plan(SWEEP_EVENTS, SWEEP_TRIALS, case.live, SWEEP_WANTED)
+    slot = 40
+    sweep = []
+    for hits, clusters, scan, _, _ in chosen:
+        decision = emit(hits, clusters)
+        described = decision.described
+        assert scan.outcome == (decision.veto, described.rank, described.candidate.angle * tables.BINS
+                                + described.candidate.bin, described.candidate.bin, described.candidate.upper,
+                                described.candidate.lower)
+        sweep.append((decision, maker.points(hits, entries)))
+    case.notes += sweep_notes(sweep, planner, killed)
+
     # read back and status, long after the last event
     final = start + 2000
     case.ring.append((final, packet(WRITE, 0x0100, 0x12345678)))
@@ -867,6 +1212,53 @@ def corners():
     check_order(case)
     case.expected_decisions = decisions
     return case
+
+
+def sweep_notes(sweep, planner, killed):
+    """Coverage figures of the sweep, as printed notes."""
+    best_bins = {angle: set() for angle in range(tables.ANGLES)}
+    described = set()
+    uppers = set()
+    lowers = set()
+    saturated = 0
+    heavy = 0
+    for decision, points in sweep:
+        counters = model.accumulate(points)
+        for candidate in model.best_candidates(counters):
+            best_bins[candidate.angle].add(candidate.bin)
+        candidate = decision.described.candidate
+        described.add((candidate.angle, candidate.bin))
+        uppers.add(candidate.upper)
+        lowers.add(candidate.lower)
+        raw = [0, 0]
+        for x, y in points:
+            if model.bin_of(model.radius(x, y, candidate.angle)) == candidate.bin:
+                raw[0 if y >= 0 else 1] += 1
+        saturated += max(raw) > model.COUNTER_MAX
+        for angle in range(tables.ANGLES):
+            upper, lower = counters[angle]
+            heavy += sum(1 for bin_index in range(tables.BINS)
+                         if max(upper[bin_index], lower[bin_index]) == model.COUNTER_MAX
+                         and min(upper[bin_index], lower[bin_index]) == 0)
+    numbers = [decision.number for decision, _ in sweep]
+    hits = sum(len(points) for _, points in sweep)
+    vetoes = sum(decision.veto for decision, _ in sweep)
+    reachable = sum(len(bins) for bins in planner.reachable.values())
+    covered = sum(len(bins) for bins in best_bins.values())
+    per_angle = " ".join(f"{len(best_bins[angle])}/{len(planner.reachable[angle])}" for angle in range(tables.ANGLES))
+    column_faults = tables.ANGLES * tables.BINS * 2 * len(COUNTER_FAULTS)
+    select_faults = tables.TILES * tables.BINS * 2 * 3 * 2
+    selected = sum(1 for fault in killed if fault[0] == "select")
+    return [
+        f"sweep: events {numbers[0]} to {numbers[-1]}, {hits} hits, {vetoes} described by a veto at rank 3, "
+        f"{len(sweep) - vetoes} at rank 0",
+        f"sweep best bins per angle 0 to 23 (reported/reachable): {per_angle}, {covered} of {reachable}",
+        f"sweep described: {len(described)} angle and bin pairs, upper counts {sorted(uppers)}, "
+        f"lower counts {sorted(lowers)}, {saturated} saturated from more than 7 hits, "
+        f"{heavy} one-hemisphere bins at 7 that lose",
+        f"sweep fault model: {len(killed) - selected} of {column_faults} counter faults "
+        f"and {selected} of {select_faults} row-select faults change a track word",
+    ]
 
 
 # output
