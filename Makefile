@@ -13,14 +13,25 @@ level_files = $(shell python3 -c "import json; print(' '.join(json.load(open('de
 
 # stage:previous
 hough_tile_stages := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan:3_macros 5_grid:4_scan \
-  6_bitslice:5_grid 7_global:6_bitslice 8_stitch:7_global 9_placed:8_stitch
+  6_bitslice:5_grid 7_global:6_bitslice 8_stitch:7_global 9_placed:8_stitch \
+  10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill
 pasni_cvt_stages  := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan:3_macros 5_grid:4_scan \
-  7_global:5_grid 8_stitch:7_global 9_placed:8_stitch
+  7_global:5_grid 8_stitch:7_global 9_placed:8_stitch \
+  10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill
 product = $(if $(filter synth,$(2)),build/$(1)/synth.v,build/$(1)/$(2).odb)
 TILE_VIEWS := build/hough_tile/views/hough_tile.lef $(foreach corner,slow typ fast,build/hough_tile/views/hough_tile_$(corner).lib)
 
+# layouts merged into each level's GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+hough_tile_lefs := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+hough_tile_gds := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+pasni_cvt_lefs := $(hough_tile_lefs) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) build/hough_tile/views/hough_tile.lef
+pasni_cvt_gds := $(hough_tile_gds) $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) build/hough_tile/final.gds
+
 .PHONY: all ci FORCE clean-hough_tile clean-pasni_cvt
-all: pasni_cvt-timing
+all: pasni_cvt-gds
 
 FORCE:
 
@@ -45,7 +56,7 @@ endef
 
 # one project stage in OpenROAD: $(1) level, $(2) stage, $(3) the stage before
 define stage
-build/$(1)/stamps/$(2).sha: $(3) FORCE
+build/$(1)/stamps/$(2).sha: $(3) $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS)) FORCE
 	@flow/stamp.sh $$@ $(3) flow/common.tcl flow/stamp.sh flow/run_stage.sh flow/$(word 2,$(subst _, ,$(2))).tcl \
 	  flow/$(1)/settings.tcl constraints/$(1).func.sdc $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS))
 
@@ -78,14 +89,48 @@ $(1)-picture: build/$(1)/placed.png
 $(1)-timing: build/$(1)/stamps/timing.passed
 	@cat build/$(1)/reports/placed_figures.tcl
 
+# routed database, DEF, netlist and parasitics
+build/$(1)/stamps/final.sha: build/$(1)/13_droute.odb FORCE
+	@flow/stamp.sh $$@ build/$(1)/13_droute.odb flow/common.tcl flow/final.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc
+
+build/$(1)/final.odb: build/$(1)/stamps/final.sha
+	flow/run_stage.sh $(1) final
+	@cat build/$(1)/reports/final_figures.tcl
+
+$(1)-final: build/$(1)/final.odb
+.PHONY: $(1)-final
+
+# The technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias.
+build/$(1)/final.gds: build/$(1)/final.odb $($(1)_gds) $($(1)_lefs)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output build/$(1)/klayout.lyt --lef-files $(abspath $($(1)_lefs)) --reference-dir build/$(1) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$($(1)_gds)" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/stream.log 2>&1 || { tail -n 20 build/$(1)/logs/stream.log; rm -f $$@; exit 1; }
+	@grep -E "ERROR|WARN" build/$(1)/logs/stream.log | head -n 20 || true
+
+$(1)-gds: build/$(1)/final.gds
+.PHONY: $(1)-gds
+
+build/$(1)/routed.png: build/$(1)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=routed flow/run_stage.sh $(1) picture
+	mkdir -p runs/pictures
+	cp build/$(1)/routed_small.png runs/pictures/$(1)_routed.png
+
+$(1)-routed-picture: build/$(1)/routed.png
+.PHONY: $(1)-routed-picture
+
 clean-$(1):
 	rm -rf build/$(1)/stamps build/$(1)/*.odb build/$(1)/orfs
 .PHONY: $(1)-timing
 endef
 
-# the tile's views for the top, one corner a session
-build/hough_tile/views/hough_tile_%.lib: build/hough_tile/placed.odb flow/views.tcl
+# the routed tile's views for the top, one corner a session
+build/hough_tile/views/hough_tile_%.lib: build/hough_tile/final.odb flow/views.tcl
 	CORNER=$* flow/run_stage.sh hough_tile views
+	mv build/hough_tile/logs/views.log build/hough_tile/logs/views_$*.log
 
 build/hough_tile/views/hough_tile.lef: build/hough_tile/views/hough_tile_slow.lib
 
@@ -101,8 +146,8 @@ build/%/placed.odb: build/%/9_placed.odb ;
 # Every step runs, so that one failure does not hide the next, and any failure fails the target.
 ci:
 	@failed=""; \
-	signoff run signoff/hough_tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/hough_tile.function || failed="$$failed hough_tile.function"; \
-	signoff run signoff/pasni_cvt.toml -j $(THREADS) --only lock,design,bench --out build/signoff/pasni_cvt.function || failed="$$failed pasni_cvt.function"; \
+	signoff run signoff/hough_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/hough_tile.function || failed="$$failed hough_tile.function"; \
+	signoff run signoff/pasni_cvt.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/pasni_cvt.function || failed="$$failed pasni_cvt.function"; \
 	$(MAKE) --no-print-directory hough_tile-timing || failed="$$failed hough_tile.flow"; \
 	$(MAKE) --no-print-directory pasni_cvt-synth || failed="$$failed pasni_cvt.synth"; \
 	signoff run signoff/hough_tile.toml -j $(THREADS) --early build/hough_tile/placed.odb || failed="$$failed hough_tile.early"; \
@@ -112,3 +157,83 @@ ci:
 	tail -n 1 build/hough_tile/check_floorplan.log; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
+
+# Own checks of both levels, beside signoff. Until the layout is routed they read the placed
+# databases and netlists written from them. The signoff target passes the routed files.
+CHECKS := build/checks
+HOUGH_TILE_DB ?= build/hough_tile/placed.odb
+PASNI_CVT_DB ?= build/pasni_cvt/placed.odb
+HOUGH_TILE_NETLIST ?= $(CHECKS)/hough_tile/$(notdir $(HOUGH_TILE_DB:.odb=.v))
+PASNI_CVT_NETLIST ?= $(CHECKS)/pasni_cvt/$(notdir $(PASNI_CVT_DB:.odb=.v))
+HOUGH_TILE_SPEF ?=
+PASNI_CVT_SPEF ?=
+OPENROAD_CHECK := timeout 3600 openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: checks check-scan check-xprop check-grid check-clocks check-flat signoff
+
+# The checks build nothing: a database that is missing fails them.
+$(CHECKS)/%.v: FORCE
+	@test -f build/$*.odb || { echo "missing build/$*.odb"; exit 1; }
+	mkdir -p $(@D)
+	DATABASE=build/$*.odb NETLIST=$@ $(OPENROAD_CHECK) tests/scan/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+check-scan: $(HOUGH_TILE_NETLIST) $(PASNI_CVT_NETLIST)
+	python3 tests/scan/run_scan.py --level hough_tile --netlist $(HOUGH_TILE_NETLIST) \
+	  --chains build/hough_tile/reports/scan_chains.tsv --out $(CHECKS)/scan/hough_tile
+	python3 tests/scan/run_scan.py --level pasni_cvt --netlist $(PASNI_CVT_NETLIST) \
+	  --chains build/pasni_cvt/reports/scan_chains.tsv --tile-netlist $(HOUGH_TILE_NETLIST) \
+	  --tile-chains build/hough_tile/reports/scan_chains.tsv --out $(CHECKS)/scan/pasni_cvt
+
+check-xprop: $(HOUGH_TILE_NETLIST) $(PASNI_CVT_NETLIST)
+	python3 tests/xprop/run_xprop.py --design designs/pasni_cvt.json --netlist $(PASNI_CVT_NETLIST) \
+	  --tile-netlist $(HOUGH_TILE_NETLIST) --out $(CHECKS)/xprop
+
+check-grid:
+	TILE=$(HOUGH_TILE_DB) TOP=$(PASNI_CVT_DB) LOCATIONS=build/hough_tile/bitslice_locations.tsv \
+	  $(OPENROAD_CHECK) tests/check_grid.tcl
+
+# one session a level and corner; every session runs, and any failure fails the target
+check-clocks:
+	@failed=""; \
+	for corner in slow fast; do \
+	  LEVEL=hough_tile CORNER=$$corner DATABASE=$(HOUGH_TILE_DB) SPEF=$(HOUGH_TILE_SPEF) \
+	    $(OPENROAD_CHECK) tests/check_clocks.tcl || failed="$$failed hough_tile.$$corner"; \
+	  LEVEL=pasni_cvt CORNER=$$corner DATABASE=$(PASNI_CVT_DB) SPEF=$(PASNI_CVT_SPEF) \
+	    $(OPENROAD_CHECK) tests/check_clocks.tcl || failed="$$failed pasni_cvt.$$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-clocks failed:$$failed"; exit 1; fi
+
+check-flat: $(HOUGH_TILE_NETLIST) $(PASNI_CVT_NETLIST)
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner TOP_NETLIST=$(PASNI_CVT_NETLIST) TILE_NETLIST=$(HOUGH_TILE_NETLIST) \
+	      TOP_SPEF=$(PASNI_CVT_SPEF) TILE_SPEF=$(HOUGH_TILE_SPEF) OUT=$(CHECKS)/flat \
+	      timeout 3600 sta -no_init -no_splash -threads $(THREADS) -exit tests/flat_timing.tcl || failed="$$failed $$mode.$$corner"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-flat failed:$$failed"; exit 1; fi
+
+checks:
+	@failed=""; \
+	for check in scan xprop grid clocks flat; do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+# sign-off of the built design: both levels in full, the tile first because the top reads its
+# report, then the own checks on the routed files
+ROUTED_FILES := HOUGH_TILE_DB=build/hough_tile/final.odb PASNI_CVT_DB=build/pasni_cvt/final.odb \
+  HOUGH_TILE_NETLIST=build/hough_tile/final.v PASNI_CVT_NETLIST=build/pasni_cvt/final.v \
+  HOUGH_TILE_SPEF=build/hough_tile/final.spef PASNI_CVT_SPEF=build/pasni_cvt/final.spef
+
+# The sub-make stands on a line of its own, because make -n runs such a line.
+signoff: all
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff.failed
+	signoff run signoff/hough_tile.toml -j $(THREADS) || echo hough_tile >> $(CHECKS)/signoff.failed
+	signoff run signoff/pasni_cvt.toml -j $(THREADS) || echo pasni_cvt >> $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory checks $(ROUTED_FILES) || echo checks >> $(CHECKS)/signoff.failed
+	@if [ -s $(CHECKS)/signoff.failed ]; then echo "signoff failed:" $$(cat $(CHECKS)/signoff.failed); exit 1; fi
+	@echo "signoff passed"

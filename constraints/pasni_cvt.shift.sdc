@@ -35,6 +35,16 @@ set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
 set_output_delay {*}$ring_clock -max 16.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
+# Each raw reset also reaches the other domain's assertion synchronizer in the bridge. Those paths
+# are bounded to a quarter of the test period beyond the port's own budget, and have no hold check.
+set_max_delay 26.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+# same reason as above
+set_max_delay 26.0 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+# same reason as above
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+# same reason as above
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+
 # The two test clocks come from separate pins with no fixed phase, and no chain spans both.
 # Capture paths between them are bounded to a quarter of the test period and have no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

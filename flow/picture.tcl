@@ -1,11 +1,22 @@
 source flow/common.tcl
-load_stage 9_placed
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "placed"}]
 
-# cells and macros only, no grid or wires
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -width 1600 [file normalize $build/placed.png]
-save_image -width 320 [file normalize $build/placed_small.png]
+if {$picture eq "routed"} {
+  # cells, macros and signal wires, no grid or fill
+  load_stage final
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+} else {
+  # cells and macros only, no grid or wires
+  load_stage 9_placed
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+}
+save_image -width 1600 [file normalize $build/$picture.png]
+save_image -width 320 [file normalize $build/${picture}_small.png]

@@ -1,6 +1,9 @@
 source flow/common.tcl
 load_stage 8_stitch
 
+# every output port behind a buffer of its own, apart from the scan chain and other loads of its register
+buffer_ports -outputs -buffer_cell sg13g2_buf_2
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]

@@ -7,9 +7,6 @@ set report $build/reports/timing.rpt
 
 sta::redirect_file_begin $report
 puts "level $level, placed, ideal clocks, parasitics estimated from placement\n"
-proc nanoseconds {seconds} {
-  return [format %.3f [expr {$seconds * 1e9}]]
-}
 
 set figures {}
 foreach corner $corners {

@@ -5,3 +5,8 @@ tile-a6-static-index,2026-12-22,hough_tile,placed,0.909,0.000,0.049,,,481692
 tile-a6-stitched,2026-12-22,hough_tile,placed,0.868,0.000,0.049,,,481692
 top-first,2026-12-22,pasni_cvt,placed,-0.531,-4.602,-1.338,,,4969173
 top-registered-reservation,2026-12-22,pasni_cvt,placed,0.002,0.000,-0.265,,,4969173
+tile-a6-routed-first,2026-12-22,hough_tile,signoff,0.406,0.000,0.094,0,0,481692
+tile-a6-routed,2026-12-22,hough_tile,signoff,0.359,0.000,0.092,0,0,481692
+tile-a6-growth,2026-12-22,hough_tile,routed,0.636,0.000,0.099,0,0,538638
+top-routed-first,2026-12-22,pasni_cvt,groute,-4.587,-691.794,-0.424,0,,4995239
+top-routed,2026-12-22,pasni_cvt,signoff,-1.031,-32.440,-0.419,0,0,4995239

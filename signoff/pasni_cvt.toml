@@ -1,5 +1,6 @@
 include = "signoff/pasni_cvt.limits.toml"
 design = "designs/pasni_cvt.json"
+patience = 3
 
 [files]
 synth = "build/pasni_cvt/synth.v"
@@ -28,7 +29,7 @@ name = "hough_tile"
 lef = "build/hough_tile/views/hough_tile.lef"
 gds = "build/hough_tile/final.gds"
 lib = { slow = "build/hough_tile/views/hough_tile_slow.lib", typical = "build/hough_tile/views/hough_tile_typ.lib", fast = "build/hough_tile/views/hough_tile_fast.lib" }
-report = "build/signoff/hough_tile"
+report = "build/signoff/hough_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -40,13 +41,7 @@ reason = "the top's own chains are stitched after global placement, and the RTL 
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each raw reset enters its own domain's reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each raw reset also enters the other domain's bridge half through a two-flop synchronizer"
+reason = "each raw reset enters its own domain's reset synchronizer, and the other domain's bridge half through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,3 +59,11 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan mode hands both raw resets straight to the flops"
+
+# Cluster words carry their energy in bits 19:10 and the azimuth in bits 9:0, and end-of-event
+# words their number in bits 11:0. Bits 29:20 belong to no field and are ignored.
+[[allow]]
+what = "unread_input"
+names = ["cluster_data[20]", "cluster_data[21]", "cluster_data[22]", "cluster_data[23]", "cluster_data[24]",
+         "cluster_data[25]", "cluster_data[26]", "cluster_data[27]", "cluster_data[28]", "cluster_data[29]"]
+reason = "the cluster word defines no field in bits 29:20, and the interface ignores them"

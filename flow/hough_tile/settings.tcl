@@ -94,3 +94,20 @@ proc check_level_macros {} {
     fail "$moved bit-slice registers moved"
   }
 }
+
+# clock tree and routing
+proc before_clock_tree {} {
+}
+
+proc after_clock_tree {} {
+}
+
+proc before_global_route {} {
+}
+
+# Metal2 keeps room for pin access. With no signals on Metal5, Metal3 stays open too.
+proc adjust_routing_layers {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal4 0.15
+}

@@ -137,7 +137,9 @@ proc place_level_macros {} {
   put_macro [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist 0] $buffer_x [expr {$core_y + $core_height - [lindex $buffer 1] - $::halo}] R0
   put_macro [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist 1] $buffer_x [expr {$core_y + $::halo}] MX
 
-  cut_rows -halo_width_x $::halo -halo_width_y $::halo
+  # Rows end half a channel from each macro, so that no strip of rows is left inside a channel
+  # without a strap to feed it.
+  cut_rows -halo_width_x [expr {$::channel / 2}] -halo_width_y [expr {$::channel / 2}]
 }
 
 proc get_macro_size {master_name} {
@@ -204,4 +206,102 @@ proc check_level_macros {} {
       fail "$name is not fixed"
     }
   }
+}
+
+# The tree builder would put the SRAMs on the macro tree with the tiles, whose Liberty gives them
+# a long insertion delay, and clock them well before the registers that they talk to. Their
+# clock pins are therefore left out of the tree and hung on its nearest register leaf afterwards.
+proc before_clock_tree {} {
+  # The top spans over 3 mm, so its trunk takes a buffer every 200 um rather than the stage's 100,
+  # and the tree keeps its levels alike across the clock gates. The first tree here reached the
+  # registers between 3.7 and 5.3 ns, and hold repair at the fast corner then broke setup at the slow one.
+  if {[info commands ::stage_clock_tree_synthesis] eq ""} {
+    rename ::clock_tree_synthesis ::stage_clock_tree_synthesis
+    proc ::clock_tree_synthesis {args} {
+      set index [lsearch $args -distance_between_buffers]
+      set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 200]
+      ::stage_clock_tree_synthesis {*}$args -balance_levels
+    }
+  }
+
+  set ::sram_clocks {}
+  foreach inst [[block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend ::sram_clocks $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+}
+
+# Each SRAM clock pin gets a buffer of its own beside it, a sibling of the nearest register leaf's
+# buffer, so that it sits at the leaves' depth without loading a leaf past the fanout limit.
+proc after_clock_tree {} {
+  set index 0
+  foreach {iterm root} $::sram_clocks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaves {}
+    foreach inst [[block] getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set net [[$inst findITerm X] getNet]
+      set parent [[$inst findITerm A] getNet]
+      if {[llength [$parent getITerms]] > 8 || [clock_root_net $net] ne $root} continue
+      set registers 0
+      foreach load [$net getITerms] {
+        if {[is_register [$load getInst]]} { incr registers }
+      }
+      if {!$registers} continue
+      lassign [$inst getLocation] leaf_x leaf_y
+      lappend leaves [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $inst]
+    }
+    if {![llength $leaves]} {
+      error "no register leaf of $root has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [lindex [lsort -integer -index 0 $leaves] 0] distance leaf
+    set buffer [odb::dbInst_create [block] [$leaf getMaster] clkbuf_sram_$index]
+    set net [odb::dbNet_create [block] clknet_sram_$index]
+    $net setSigType CLOCK
+    incr index
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName], [expr {$distance / 1000.0}] um away"
+  }
+  global_connect
+}
+
+# the net at the root of a clock net, through buffers and inverters
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc before_global_route {} {
+}
+
+proc adjust_routing_layers {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
 }
