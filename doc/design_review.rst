@@ -27,7 +27,7 @@ Findings on the plan
      - serious
      - At most one hit per cycle. An end-of-event word is popped beside a hit
        of the other link or with the merged end marker, at no cost.
-     - RUN_WORKLOAD: 24 events, the two end-of-event words in different
+     - ``test=workload``: 32 events, the two end-of-event words in different
        cycles, each beside a hit. ``event_cycles`` is 200 and latency is the
        same for every event.
    * - 2
@@ -38,7 +38,7 @@ Findings on the plan
      - serious
      - Geometry accesses are served only in merger cycles without a hit (scan
        shadow or idle). A write applies from the next event's first hit.
-     - RUN_WORKLOAD: a read-back loop over the loaded table and same-value
+     - ``test=workload``: a read-back loop over the loaded table and same-value
        rewrites in the second half. Latency equal in both halves, ready
        never low, decisions bit-exact.
    * - 3
@@ -49,7 +49,7 @@ Findings on the plan
      - The scan shadow (N\ :sub:`A` − 1 = 7) is budgeted. Cut and crossings
        are formed per candidate record on arrival, and the first replay read
        is issued early. New total 86.
-     - RUN_BACK_TO_BACK: ``latency_cycles`` at most 90.
+     - ``test=back_to_back``: ``latency_cycles`` at most 90.
    * - 4
      - One replay engine served both cluster buffers. Two 48-cluster events
        whose hit end markers were less than 42 cycles apart serialized, and
@@ -57,7 +57,7 @@ Findings on the plan
      - serious
      - One match unit per event slot, each with its own candidates,
        crossings and thresholds. Decisions leave in event order.
-     - RUN_CLUSTER_LAG: lag swept from 0 to 48 cycles, latency at most 90,
+     - ``test=cluster_lag``: lag swept from 0 to 48 cycles, latency at most 90,
        decisions in order.
    * - 5
      - With clusters 250 cycles late, the next event's candidates arrived
@@ -68,7 +68,7 @@ Findings on the plan
      - Two match units hold one event each. A unit is reserved when the
        merged end marker is committed, and the merger holds the next marker
        while both are reserved.
-     - RUN_LATE_CLUSTERS: 250-cycle lag with ready never low, then a
+     - ``test=late_clusters``: 250-cycle lag with ready never low, then a
        600-cycle lag with hit ready falling, output exact and in order.
    * - 6
      - A core reset in mid-traffic with the senders running left link 0 one
@@ -78,8 +78,8 @@ Findings on the plan
        words. Events are paired by number, and the link that is behind drops
        its words until the numbers agree. The track word carries the low
        eight bits.
-     - RUN_CORE_RESET (reset swept across an event boundary) and
-       RUN_MISMATCH (one end-of-event word deleted, a cluster event missing or
+     - ``test=core_reset`` (reset swept across an event boundary) and
+       ``test=mismatch`` (one end-of-event word deleted, a cluster event missing or
        extra).
    * - 7
      - The other domain's reset cleared bridge registers asynchronously at any
@@ -90,7 +90,7 @@ Findings on the plan
      - The other domain's reset enters each bridge half through a
        synchronizer for assertion and release. SRAM enables and write strobes
        are cleared synchronously.
-     - RUN_WRITE_RESET: each reset at each cycle of a ring write, then
+     - ``test=write_reset``: each reset at each cycle of a ring write, then
        read-back of only the old or the new value, and the geometry table
        intact after a core reset in mid-traffic.
 
@@ -115,7 +115,7 @@ Findings of the second review
      - On a mismatch the merged event is discarded without a decision (the
        tiles scan and clear as usual). The link that is behind drops through
        the other's number, and both links restart at the next event.
-     - RUN_MISMATCH and RUN_CORE_RESET.
+     - ``test=mismatch`` and ``test=core_reset``.
    * - 9
      - The merger held an end marker only while both match units already
        waited for clusters. From merger issue to final candidates is 24
@@ -125,7 +125,7 @@ Findings of the second review
      - A match unit is reserved when the merger commits the end marker and
        released when the decision leaves. The next end marker is held while
        both are reserved.
-     - RUN_CORNERS: a run of empty events back to back with late clusters.
+     - ``test=corners``: a run of empty events back to back with late clusters.
    * - 10
      - Only SRAM enables and write strobes were cleared synchronously. A core
        reset just before an edge cleared the address and data flops while
@@ -136,7 +136,7 @@ Findings of the second review
      - Flops that hold an SRAM's address, data and mask, or a register
        write's address and data, have no reset. Enables and strobes keep
        their synchronous clear.
-     - RUN_WRITE_RESET.
+     - ``test=write_reset``.
    * - 11
      - The ring cannot wait for the geometry table. Under the sustained
        workload a write that just misses the gap waits about 192 core cycles,
@@ -146,8 +146,8 @@ Findings of the second review
      - Every request is answered with a status: done, busy, timeout (no free
        cycle within 1024 core cycles), reset or address. A master keeps one
        request outstanding.
-     - RUN_WORKLOAD (ring traffic during the sustained workload) and
-       RUN_RING_RESET.
+     - ``test=workload`` (ring traffic during the sustained workload) and
+       ``test=ring_reset``.
 
 Findings of the review of the specification
 -------------------------------------------
@@ -171,15 +171,15 @@ again in the same way before the RTL was integrated.
      - serious
      - A packet is seven bytes on consecutive valid cycles, a gap discards it,
        and after reset the node waits for an idle cycle.
-     - RUN_RING_RESET (reset in the middle of packets, then exact responses).
+     - ``test=ring_reset`` (reset in the middle of packets, then exact responses).
    * - 13
      - Every request was taken as this block's, so a request for another node
        on the ring was answered with status ``address`` and never forwarded.
      - serious
      - Header bits 3:1 carry the node, this block is node 0, and other
        requests are forwarded unchanged.
-     - RUN_WORKLOAD ring traffic. Forwarding is not driven by the top-level
-       bench (listed as open in the README).
+     - Every run but ``test=workload`` sends a response of another node and a
+       request for node 3, which must come back unchanged.
    * - 14
      - The cut was formed on each record as it arrived, but the thresholds
        were sampled later, when the four candidates were final. A write of
@@ -187,14 +187,14 @@ again in the same way before the RTL was integrated.
      - moderate
      - The cut is formed on the final four candidates, in the cycle in which
        every threshold is sampled.
-     - RUN_CORNERS (threshold writes between events).
+     - ``test=corners`` (threshold writes between events).
    * - 15
      - A geometry write in an idle merger cycle in the middle of an event
        applied to that event's later hits.
      - moderate
      - Geometry accesses are granted only between events, after a merged end
        marker and before the next event's first hit.
-     - RUN_WORKLOAD and the ingress unit's own bench.
+     - ``test=workload`` and the ingress unit's own bench.
    * - 16
      - A reset cleared a toggle flop, and the change could pass its
        synchronizer one edge before the reset passed its own, so the other
@@ -202,7 +202,7 @@ again in the same way before the RTL was integrated.
      - moderate
      - Toggle synchronizers have three flops and the other domain's reset
        two, and the reset wins on the same edge.
-     - RUN_WRITE_RESET. Metastability is not simulated, so the ordering
+     - ``test=write_reset``. Metastability is not simulated, so the ordering
        rests on the synchronizer lengths.
    * - 17
      - Events sent back to back, each 8 cycles shorter than the tiles need,
@@ -218,7 +218,7 @@ again in the same way before the RTL was integrated.
      - moderate
      - Specified as the expected behaviour. The cluster link must deliver an
        end-of-event word for every event.
-     - RUN_LATE_CLUSTERS (hit ready falls while clusters are 600 cycles late).
+     - ``test=late_clusters`` (hit ready falls while clusters are 600 cycles late).
    * - 19
      - The plan gave no floorplan, clock tree, power grid or IR split.
      - moderate
@@ -229,7 +229,7 @@ again in the same way before the RTL was integrated.
        previous end-of-event word and the new first hit share a cycle.
      - minor
      - The budget counts it.
-     - RUN_BACK_TO_BACK.
+     - ``test=back_to_back``.
    * - 21
      - Event numbers exactly 2048 apart were neither behind nor ahead, so every
        later event was discarded and cluster pairing stopped.
@@ -242,13 +242,13 @@ again in the same way before the RTL was integrated.
        the drop count of a lost end-of-event word were unspecified.
      - minor
      - Specified in the interface document.
-     - RUN_CORNERS (counter read-back).
+     - ``test=corners`` (counter read-back).
    * - 23
      - The order in which the two match units pair was not stated, so a later
        event could drop an earlier event's cluster event.
      - minor
      - Pairing runs strictly in hit-event order.
-     - RUN_CLUSTER_LAG and RUN_MISMATCH.
+     - ``test=cluster_lag`` and ``test=mismatch``.
    * - 24
      - The throughput statement for a match unit (clusters + 4) was wrong, and
        three ring masters could overflow the node's output queue.

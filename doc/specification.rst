@@ -405,8 +405,9 @@ The core is sized from the synthesized cell area, the growth to the routed
 database (scan flops, tie cells, the clock tree and repair) and the 58% target.
 The first pass grew by a factor of 1.46 from the netlist that the floorplan
 reads to the routed database, against 1.3 allowed for, and routed at 64.8% in
-a 683.5 by 680.4 um core. A core of about 720 um on a side gives 58% with the
-same cells.
+a 683.5 by 680.4 um core. The floorplan now multiplies its estimate by that
+growth (1.12), and the tile routed from it (run ``tile-a6-growth``) is at 58.1%
+in a 723.4 by 718.2 um core, 733.9 um square with its margin.
 
 Top. The core is twice as wide as tall. The four tiles form a 2 by 2 block in
 the middle with 30 um channels. The south tiles are placed R0 and the north
@@ -455,8 +456,10 @@ N\ :sub:`A`     Tile cells   Note
 Six angles per tile come nearest the planned 16,000 cells, so
 ``ANGLES_PER_TILE`` is 6. From the differences, a row (64 counters, their
 decode and two multipliers) costs about 2,700 cells and the rest of the tile
-about 2,650. The planned tile size is corrected to 18,800 cells, and the block to
-about 4 × 18,800 plus the top's own cells.
+about 2,650. The planned tile size is corrected to 18,800 cells. The top's own
+logic synthesized to 13,847 cells (run ``top-registered-reservation``), so the
+block holds about 4 × 18,800 + 13,800 = 89,000 synthesized cells, against the
+plan's 76,000.
 
 Test
 ----

@@ -12,9 +12,13 @@ set chains {
   {core_clk scan_in[1] scan_out[1]}
 }
 
+# Cell area grows from the floorplan's estimate to the routed database (tie cells, port
+# buffers, the clock tree and repair) by this factor, measured on the first routed tile.
+set routed_growth 1.12
+
 # a square core at the utilization
 proc set_outline {cell_area} {
-  set side [expr {sqrt($cell_area / $::utilization)}]
+  set side [expr {sqrt($cell_area * $::routed_growth / $::utilization)}]
   set die [expr {$side + 2 * $::margin}]
   initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die $die] \

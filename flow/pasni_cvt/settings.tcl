@@ -212,15 +212,13 @@ proc check_level_macros {} {
 # a long insertion delay, and clock them well before the registers that they talk to. Their
 # clock pins are therefore left out of the tree and hung on its nearest register leaf afterwards.
 proc before_clock_tree {} {
-  # The top spans over 3 mm, so its trunk takes a buffer every 200 um rather than the stage's 100,
-  # and the tree keeps its levels alike across the clock gates. The first tree here reached the
-  # registers between 3.7 and 5.3 ns, and hold repair at the fast corner then broke setup at the slow one.
+  # The top spans over 3 mm, so its trunk takes a buffer every 200 um rather than the stage's 100.
+  # With 100 the tree reached the registers between 3.7 and 5.3 ns at the slow corner.
   if {[info commands ::stage_clock_tree_synthesis] eq ""} {
     rename ::clock_tree_synthesis ::stage_clock_tree_synthesis
     proc ::clock_tree_synthesis {args} {
       set index [lsearch $args -distance_between_buffers]
-      set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 200]
-      ::stage_clock_tree_synthesis {*}$args -balance_levels
+      ::stage_clock_tree_synthesis {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] 200]
     }
   }
 
