@@ -26,7 +26,7 @@ of commit 46840e8 and the flow and constraints of commit c62c914.
 
 | Target | Tile | Top |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS (`tile-a6-routed`, 64.9% utilization) | OPEN at best: run `top-routed` (third run) passed 25 checks, with slack, clocks and electrical open; its DRC extra rules were still running when this was written |
+| Sign-off verdict | SIGNOFF PASS (`tile-a6-routed`, 64.9% utilization) | no verdict: the third full run on `top-routed` passed 25 checks and left slack, clocks and electrical open (in signoff/pending), then stopped inside DRC before printing a verdict |
 | Setup at 1.08 V, 125 C with 5% OCV, 0.2 ns uncertainty | +0.359 ns (`tile-a6-routed`) | **-1.032 ns**, 129 endpoints (`top-routed`) |
 | Hold at 1.32 V, -40 C, 50 ps uncertainty | +0.092 ns (`tile-a6-routed`) | **-0.232 ns** fast, -0.419 ns slow (`top-routed`) |
 | Port budgets (hits 3.4 ns, clusters 4.1 ns, decision 3.0 ns, ring and scan 40%) | tile budgets derived from the channel, met (`tile-a6-routed`) | constrained as specified; port skew misses (0.97 ns port-register skew against 0.5 ns) |
@@ -36,11 +36,11 @@ of commit 46840e8 and the flow and constraints of commit c62c914.
 | Links west, decisions east, ring and scan south | all tile pins north (floorplan check) | floorplan check passes |
 | Routing layers: tile Metal1-4, grid Metal5; top Metal1-5, grid Metal5, TopMetal1-2 | routing check passes | routing check passes, 0 router violations (`top-routed`) |
 | Static IR drop, 2.0% tile share, 1.0% top share | 0.082% (`tile-a6-routed`) | 0.37% (`top-routed`) |
-| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS pass (`tile-a6-routed`) | LVS passes; DRC main deck 0 markers, extra rules not finished (`top-routed`) |
+| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS pass (`tile-a6-routed`) | LVS passes; DRC main deck and two of six extra-rule parts with 0 markers, the rest not finished (`top-routed`) |
 | 192-hit events in 200 cycles | `bench_event_cycles` 200 (bench run `test=workload`) | same bench |
 | Latency at most 90 cycles | `bench_latency_cycles` 76 | same bench |
 | Gate-level netlists bit-exact on the workload | gatesim passes on the synthesized and final netlists (`tile-a6-routed`) | gatesim passes, 24 of 24 (`top-routed`) |
-| Every scripted register within one site row after routing | 1,716 of 1,716 at 0.00 um in the routed tile (`make check-grid`) | all four instances checked on the placed top only, not yet on the routed top |
+| Every scripted register within one site row after routing | 1,716 of 1,716 at 0.00 um in the routed tile (`make check-grid`) | 1,716 of 1,716 at 0.00 um in each of the four instances of the routed top (`make check-grid` on `top-routed`) |
 | Cells (planned 18,800 tile, about 12,000 top) | 17,497 logic cells, 2,175 flops | 13,847 synthesized cells (`top-registered-reservation`) |
 | Coverage, 90% of lines and branches | 100% and 100% | passes (`top-routed`) |
 | Mutants (26 of 30, 14 of 20 in control) | 28 of 30 and 18 of 20 | 28 of 30 and 17 of 20 |
@@ -66,14 +66,15 @@ signoff/pending with its figure and cause.
    the tile routed from it (`tile-a6-growth`) is at 58.1% with +0.636 ns of
    setup slack, but the sign-off command has not run on it and the top has not
    been rebuilt around the larger tile.
-5. The top's DRC with the extra rules had not finished, and the stricter
+5. The top's DRC with the extra rules did not finish, and the stricter
    antenna deck for the tiles' inputs ('signoff help closing') has not been
    run. The sign-off antenna check notes that the tile's abstract has no
    antenna gate area.
-6. The project's own checks ran on placed databases (scan shift, four-state
-   reset and grid checks passed there). The grid check, flat timing and the
-   clock and utilization check have not run on the routed top, and `make
-   signoff` has not run end to end from a clean checkout.
+6. The scan shift and four-state reset simulations ran on placed netlists and
+   passed. The grid check passed on the routed tile and on all four instances
+   of the routed top. Flat timing and the clock and utilization check have not
+   run on the routed top, and `make signoff` has not run end to end from a
+   clean checkout.
 7. The floorplan check does not trace scan chains through hold delay cells,
    so on a routed database it reports intact chains as broken.
 8. Mutant survivors without a better test yet: in the top, a bit of the
