@@ -32,7 +32,7 @@ of commit 46840e8 and the flow and constraints of commit c62c914.
 | Port budgets (hits 3.4 ns, clusters 4.1 ns, decision 3.0 ns, ring and scan 40%) | tile budgets derived from the channel, met (`tile-a6-routed`) | constrained as specified; port skew misses (0.97 ns port-register skew against 0.5 ns) |
 | Utilization 58% tile, 52% top, within 2 points | 64.9% (`tile-a6-routed`), **miss**; 58.1% in `tile-a6-growth` (not yet signed off) | 54.0% (`top-routed`), tiles and SRAMs included |
 | Outline: top about 2:1, tiles near square | 694.0 x 694.0 um (733.9 in `tile-a6-growth`) | 3150.8 x 1585.4 um (`top-routed`) |
-| Channels between tiles at most 30 um | n/a | 30 um |
+| Channels between tiles at most 30 um | n/a | 29.8 um between the columns, 27.9 um between the rows (`top-routed`) |
 | Links west, decisions east, ring and scan south | all tile pins north (floorplan check) | floorplan check passes |
 | Routing layers: tile Metal1-4, grid Metal5; top Metal1-5, grid Metal5, TopMetal1-2 | routing check passes | routing check passes, 0 router violations (`top-routed`) |
 | Static IR drop, 2.0% tile share, 1.0% top share | 0.082% (`tile-a6-routed`) | 0.37% (`top-routed`) |
