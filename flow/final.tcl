@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 13_droute
+load_stage $::env(FINAL_FROM)
 global_connect
 
 # Sizing after the tree leaves resized bit-slice registers PLACED, in their scripted places: fix them again.

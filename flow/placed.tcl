@@ -1,8 +1,12 @@
 source flow/common.tcl
 load_stage 8_stitch
 
-# every output port behind a buffer of its own, apart from the scan chain and other loads of its register
-buffer_ports -outputs -buffer_cell sg13g2_buf_2
+# Every output port behind a buffer of its own, apart from the scan chain and other loads of its
+# register. The tile's candidates cross the top's plain channel, up to 1.5 mm to the decision
+# logic with no repeater, and left the tile through a sg13g2_buf_2 at 3.1 ns of slew: the tile's
+# outputs get a sg13g2_buf_8.
+set output_buffer [dict get {hough_tile sg13g2_buf_8 pasni_cvt sg13g2_buf_2} $level]
+buffer_ports -outputs -buffer_cell $output_buffer
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -95,14 +95,16 @@ foreach net {VDD VSS} {
 
 check_level_macros
 
-# keep-outs: no standard cell in a placement blockage
+# keep-outs: no standard cell in a hard placement blockage, and only buffers, inverters, diodes
+# and fill in a soft one
 foreach blockage [[block] getBlockages] {
   set area [$blockage getBBox]
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      fail "[$inst getName] lies in a keep-out"
+      if {[$blockage isSoft] && [regexp {^sg13g2_(buf|inv|antennanp|fill|decap)_?} [[$inst getMaster] getName]]} continue
+      fail "[$inst getName] ([[$inst getMaster] getName]) lies in a [expr {[$blockage isSoft] ? "soft" : "hard"} ] keep-out"
     }
   }
 }

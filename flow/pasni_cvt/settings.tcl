@@ -11,6 +11,11 @@ set place_density 0.60
 set before_global 5_grid
 set max_chain 1450
 
+# The top's cells grow from the floorplan's estimate to the routed database (tie cells, diodes,
+# the clock tree with its balancing delays, and repair) by this factor, measured at global
+# route on the top with its own clock trunk (332,316 um2 against 259,347 um2).
+set routed_growth 1.28
+
 # three chains of the core clock and one of the ring clock; the tiles' chains pass through their pins
 set chains {
   {core_clk scan_in[8] scan_out[8]}
@@ -23,8 +28,8 @@ proc micron {value} {
   return [expr {$value / double([[block] getDbUnitsPerMicron])}]
 }
 
-# a core twice as wide as tall at the utilization, tiles and SRAMs included, and tall enough for
-# the tiles with their channel
+# a core twice as wide as tall at the utilization, tiles and SRAMs included, with the cells'
+# growth to the routed database, and tall enough for the tiles with their channel
 proc set_outline {cell_area} {
   set macro_area 0.0
   set tile_height 0.0
@@ -36,7 +41,7 @@ proc set_outline {cell_area} {
       set tile_height [micron [$master getHeight]]
     }
   }
-  set core_area [expr {($cell_area + $macro_area) / $::utilization}]
+  set core_area [expr {($cell_area * $::routed_growth + $macro_area) / $::utilization}]
   set height [expr {max(sqrt($core_area / 2.0), 2 * $tile_height + $::channel + 80.0)}]
   set width [expr {$core_area / $height}]
   puts "macro area [format %.0f $macro_area] um2, core [format %.0f $width] x [format %.0f $height] um"
@@ -110,8 +115,10 @@ proc place_level_macros {} {
     place_macro -macro_name $name -location [list [expr {round($x / 0.48) * 0.48}] [expr {round($y / 3.78) * 3.78}]] -orientation $orient -exact
   }
 
-  # The channels stay plain, for the broadcast, the candidates and the scan wires, and a halo
-  # keeps cells off the tiles' edges.
+  # The channels stay plain, for the broadcast, the candidates, the tiles' clocks and the scan
+  # wires, and a halo keeps cells off the tiles' edges. Rows in the horizontal channel, under a
+  # soft blockage for repeaters, drew 120 cells and 278 diodes there, and global routing then
+  # overflowed at the channels' crossing and mouths (467 overflows, against none when plain).
   set east_edge [expr {$east_x + $tile_width}]
   set north_edge [expr {$north_y + $tile_height}]
   odb::dbBlockage_create [block] [um $west_x] [um [expr {$south_y + $tile_height}]] [um $east_edge] [um $north_y]
@@ -208,93 +215,34 @@ proc check_level_macros {} {
   }
 }
 
-# The tree builder would put the SRAMs on the macro tree with the tiles, whose Liberty gives them
-# a long insertion delay, and clock them well before the registers that they talk to. Their
-# clock pins are therefore left out of the tree and hung on its nearest register leaf afterwards.
-proc before_clock_tree {} {
-  # The top spans over 3 mm, so its trunk takes a buffer every 200 um rather than the stage's 100.
-  # With 100 the tree reached the registers between 3.7 and 5.3 ns at the slow corner.
-  if {[info commands ::stage_clock_tree_synthesis] eq ""} {
-    rename ::clock_tree_synthesis ::stage_clock_tree_synthesis
-    proc ::clock_tree_synthesis {args} {
-      set index [lsearch $args -distance_between_buffers]
-      ::stage_clock_tree_synthesis {*}[lreplace $args [expr {$index + 1}] [expr {$index + 1}] 200]
-    }
-  }
+# the clock tree's procedures, which the tree stage alone calls
+source flow/pasni_cvt/cts.tcl
 
-  set ::sram_clocks {}
-  foreach inst [[block] getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      lappend ::sram_clocks $iterm [$net getName]
-      $iterm disconnect
-    }
-  }
-}
-
-# Each SRAM clock pin gets a buffer of its own beside it, a sibling of the nearest register leaf's
-# buffer, so that it sits at the leaves' depth without loading a leaf past the fanout limit.
-proc after_clock_tree {} {
-  set index 0
-  foreach {iterm root} $::sram_clocks {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set leaves {}
-    foreach inst [[block] getInsts] {
-      if {![string match clkbuf_* [$inst getName]]} continue
-      set net [[$inst findITerm X] getNet]
-      set parent [[$inst findITerm A] getNet]
-      if {[llength [$parent getITerms]] > 8 || [clock_root_net $net] ne $root} continue
-      set registers 0
-      foreach load [$net getITerms] {
-        if {[is_register [$load getInst]]} { incr registers }
-      }
-      if {!$registers} continue
-      lassign [$inst getLocation] leaf_x leaf_y
-      lappend leaves [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $inst]
-    }
-    if {![llength $leaves]} {
-      error "no register leaf of $root has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    lassign [lindex [lsort -integer -index 0 $leaves] 0] distance leaf
-    set buffer [odb::dbInst_create [block] [$leaf getMaster] clkbuf_sram_$index]
-    set net [odb::dbNet_create [block] clknet_sram_$index]
-    $net setSigType CLOCK
-    incr index
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName], [expr {$distance / 1000.0}] um away"
-  }
-  global_connect
-}
-
-# the net at the root of a clock net, through buffers and inverters
-proc clock_root_net {net} {
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
+# The tile's abstract has no antenna gate area, so a wire from a tile output can break the
+# antenna rule at the gates that it reaches while the router's check passes: a diode stands
+# beside each gate that a tile output drives. The tile's inputs have diodes of their own inside
+# the tile, beside its pins.
 proc before_global_route {} {
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "hough_tile"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        set box [[$load getInst] getBBox]
+        set diode [odb::dbInst_create [block] $master tile_diode_[incr count]]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  puts "diodes beside the gates that the tiles drive: $count"
+  global_connect
+  detailed_placement
 }
 
 proc adjust_routing_layers {} {
