@@ -430,14 +430,53 @@ placed top was 3142.5 by 1581.3 um. Counting the top's own cells alone against
 the area left by the tiles cannot reach 52%, because a 2:1 outline with square
 tiles leaves a region about as large as the tiles themselves.
 
+Outlines
+~~~~~~~~
+
+Both outlines follow from the frozen netlists (RTL of commit fd6894c, the RTL
+freeze) by the floorplan stage's own arithmetic, and are what the floorplans of
+the routed runs use. The standard-cell area counts each plain flop at 1.3
+times its area, for the scan flop that replaces it. The growth factor is the
+measured ratio of routed cell area to that estimate, and the core is snapped
+to whole rows and sites.
+
+====================================  ====================  =======================
+Item                                  Tile                  Top
+====================================  ====================  =======================
+Synthesized cells, scan flops         271,390 um2           259,347 um2
+Growth to the routed database         1.12                  1.28
+Macros                                none                  2,516,914 um2 (four
+                                                            tiles 2,154,554, five
+                                                            SRAMs 362,360)
+Utilization target                    58%                   52%
+Core area from the target             524,063 um2           5,478,612 um2
+Core shape                            square                2:1, at least the two
+                                                            tile rows, channel and
+                                                            80 um high
+Core, snapped                         723.36 x 718.20 um    3310.08 x 1651.86 um
+Margin round the core                 5 um                  10 um
+Die                                   733.92 x 733.92 um    3330.17 x 1675.09 um
+Die area                              538,639 um2           5,578,318 um2
+====================================  ====================  =======================
+
+The top's growth (1.28) was measured at global route on the top with its own
+clock trunk and balancing delays; the tile's (1.12) on the first routed tile.
+
 Static IR drop is shared between the levels, whose drops add: 2.0% of the
 supply in the tile and 1.0% at the top, within the 3% per rail.
 
 Clock tree. The tile's tree is built through its counter-group clock gates,
 with clusters of at most eight sinks (the kit's fanout limit). The top's tree
 balances its own registers, the SRAM clock pins and the four tile clock pins
-against the insertion delay that the tile's Liberty gives (about 1.2 ns at the
-slow corner in the first pass).
+against the insertion delay that the tile's Liberty gives (1.11 to 1.33 ns at
+the slow corner). The top's tree has a trunk of its own: sg13g2_buf_16
+repeaters at most 400 um apart from the clock pin along the south edge and up
+beside the tile block to the mouths of the horizontal channel, where a tap for
+each region's registers and clock gates and a buffer for each pair of tiles
+take the clock. The tree builder builds a tree under each tap and under each
+clock gate, and delay buffers ahead of the early taps, gates and tile buffers
+then bring every group's mean arrival within 0.07 ns of the latest group's. The
+SRAM clock pins hang beside the nearest register leaf.
 
 Size
 ----

@@ -12,3 +12,4 @@ top-routed-first,2026-12-22,pasni_cvt,groute,-4.587,-691.794,-0.424,0,,4995239
 top-routed,2026-12-22,pasni_cvt,signoff,-1.031,-32.440,-0.419,0,0,4995239
 tile-a6-growth,2026-12-23,hough_tile,signoff,0.350,0.000,0.099,0,0,538638
 top-trunk-trial,2026-12-23,pasni_cvt,groute,-0.151,-0.151,0.101,0,,
+tile-buf8,2026-12-23,hough_tile,signoff,0.374,0.000,0.101,0,0,538639

@@ -288,33 +288,70 @@ proc delay_before {input} {
   [$delay findITerm X] connect $branch
 }
 
-# Every group meets the latest group's mean, by delay buffers ahead of its input. A buffer of the
-# delay master adds about 0.13 ns at the slow corner, so a group stops within half of that.
+# the delay buffer that drives a clock input, if any, taken out again
+proc delay_remove {input} {
+  set net [$input getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set delay [$iterm getInst]
+    if {![string match clkdelay_* [$delay getName]]} {
+      return 0
+    }
+    set upstream [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    return 1
+  }
+  return 0
+}
+
+# Every group meets a common mean arrival, by delay buffers ahead of its input. The gates hang on
+# the taps' trees, so the taps and the tiles' buffers are balanced first, to the latest of them,
+# and the gates then to the same target. A buffer of the delay master adds 0.13 to 0.17 ns at the
+# slow corner in a chain, so a group stops within 0.07 ns, and one that overshoots by more loses
+# a buffer again.
 proc balance_clock {} {
   set ::clock_tree_built 1
   read_constraints
   set ::tile_tree_ns [tile_tree_ns]
   set ::delays 0
-  set step 0.13
+  set step 0.15
   set tolerance 0.07
+  set top_groups {west east tiles_west tiles_east}
   set means [clock_groups]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  for {set round 0} {$round < 6} {incr round} {
-    set moved 0
-    dict for {group mean} $means {
-      if {$mean >= $target - $tolerance} continue
-      set count [expr {max(1, int(($target - $mean) / $step + 0.5))}]
-      puts [format "%s %.3f ns early: %d delays ahead of %s" $group [expr {$target - $mean}] $count \
-        [[[dict get $::clock_knobs $group] getInst] getName]]
-      for {set index 0} {$index < $count} {incr index} {
-        delay_before [dict get $::clock_knobs $group]
+  set target [tcl::mathfunc::max {*}[lmap group $top_groups {dict get $means $group}]]
+  foreach phase {taps gates} {
+    for {set round 0} {$round < 6} {incr round} {
+      set moved 0
+      dict for {group mean} $means {
+        if {($phase eq "taps") != ($group in $top_groups)} continue
+        set input [dict get $::clock_knobs $group]
+        if {$mean < $target - $tolerance} {
+          set count [expr {max(1, int(($target - $mean) / $step + 0.5))}]
+          puts [format "%s %.3f ns early: %d delays ahead of %s" $group [expr {$target - $mean}] $count \
+            [[$input getInst] getName]]
+          for {set index 0} {$index < $count} {incr index} {
+            delay_before $input
+          }
+          set moved 1
+        } elseif {$mean > $target + $tolerance && [delay_remove $input]} {
+          puts [format "%s %.3f ns late: one delay fewer ahead of %s" $group [expr {$mean - $target}] \
+            [[$input getInst] getName]]
+          set moved 1
+        }
       }
-      set moved 1
+      if {!$moved} break
+      set means [clock_groups]
     }
-    if {!$moved} break
-    set means [clock_groups]
   }
-  puts [format "clock groups balanced to %.3f ns within %.2f ns with %d delays" $target $tolerance $::delays]
+  set worst 0.0
+  dict for {group mean} $means {
+    set worst [expr {max($worst, abs($mean - $target))}]
+  }
+  puts [format "clock groups balanced to %.3f ns: worst group mean %.3f ns off, %d delays" $target $worst \
+    [llength [lsearch -all [lmap inst [[block] getInsts] {$inst getName}] clkdelay_*]]]
 }
 
 proc after_clock_tree {} {
