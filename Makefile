@@ -184,7 +184,7 @@ HOUGH_TILE_SPEF ?=
 PASNI_CVT_SPEF ?=
 OPENROAD_CHECK := timeout 3600 openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: checks check-scan check-xprop check-grid check-clocks check-flat signoff
+.PHONY: checks check-scan check-xprop check-grid check-clocks check-flat check-antenna signoff
 
 # The checks build nothing: a database that is missing fails them.
 $(CHECKS)/%.v: FORCE
@@ -229,9 +229,17 @@ check-flat: $(HOUGH_TILE_NETLIST) $(PASNI_CVT_NETLIST)
 	done; \
 	if [ -n "$$failed" ]; then echo "check-flat failed:$$failed"; exit 1; fi
 
+# the kit's antenna deck without the credit for diodes that only a higher metal reaches
+check-antenna:
+	@failed=""; \
+	for level in hough_tile pasni_cvt; do \
+	  tests/antenna/strict_antenna.sh build/$$level/final.gds $$level $(CHECKS)/antenna/$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-antenna failed:$$failed"; exit 1; fi
+
 checks:
 	@failed=""; \
-	for check in scan xprop grid clocks flat; do \
+	for check in scan xprop grid clocks flat antenna; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \

@@ -1,6 +1,8 @@
 source flow/common.tcl
 load_stage 13_droute
-set_dont_use $dont_use_cells
+# A sg13g2_buf_1 that the repair put on a routed reset net drove 315 fF at 2.0 ns of slew once
+# the net was routed again: the repair on routed nets takes stronger buffers.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 
 # Repair on the routed database with the parasitics extracted from its wires, which the stages
 # before could only estimate. Cells that the repair leaves alone keep their place, new and
@@ -31,8 +33,101 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# A buffer of its own beside each input port that meets logic, which the sign-off command's port
+# rule asks for, and which repair had left out on 21 short port nets.
+proc buffer_input_ports {} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set core [[block] getCoreArea]
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [regexp {_clk$} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {$name eq $::diode_cell} continue
+      lappend loads $iterm
+      if {![regexp {^sg13g2_buf_} $name]} { set logic 1 }
+    }
+    if {!$logic} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create [block] $master port_buffer_$count]
+    set branch [odb::dbNet_create [block] port_buffer_${count}_net]
+    incr count
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm X] connect $branch
+  }
+  global_connect
+  puts "ECO: $count input ports buffered"
+}
+
+# The repairs judge the nets that they have not touched by the extracted parasitics: a driver over
+# its capacitance or slew limit there is a buffer sized up, or any other cell that gets a buffer
+# beside it for its loads. Repair had left 1.5 mm nets across the channel on sg13g2_buf_2.
+proc mend_electrical {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    dict set drivers [$inst getName] $iterm
+  }
+  set sized 0
+  set buffered 0
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach iterm [dict values $drivers] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(\d+)$} $name -> size]} {
+      set next [dict get {1 sg13g2_buf_4 2 sg13g2_buf_8 4 sg13g2_buf_8 8 sg13g2_buf_16 16 {}} $size]
+      if {$next ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        incr sized
+      }
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create [block] $master mend_buffer_$buffered]
+    set branch [odb::dbNet_create [block] mend_buffer_${buffered}_net]
+    incr buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+  global_connect
+  puts "ECO: [dict size $drivers] drivers over a limit, $sized sized up, $buffered given a buffer"
+}
+
 remove_fillers
 global_route -start_incremental
+buffer_input_ports
+mend_electrical
 free_scan_enable
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]

@@ -109,13 +109,13 @@ foreach blockage [[block] getBlockages] {
   }
 }
 
-# the nets a net reaches through buffers, repair's included
+# the nets a net reaches through buffers and delay cells, repair's and hold repair's included
 proc buffered_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend nets $output }
       }

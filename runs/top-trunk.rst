@@ -1,0 +1,57 @@
+Top with its own clock trunk
+============================
+
+The routed top of run ``top-routed`` missed setup by 1.03 ns and hold by
+0.42 ns, because the tree builder's single register tree spanned the 3 mm die
+from the clock pin at the middle of the south edge: the ungated registers
+reached their clock between 3.3 and 4.8 ns at the slow corner, and hold repair
+at the fast corner then cost setup at the slow corner. This run rebuilds the
+top's clock tree, on the tile whose core allows for its routed growth and whose
+outputs leave through a sg13g2_buf_8 (run ``tile-buf8``).
+
+Clock trunk and balancing
+-------------------------
+
+The tree stage (flow/pasni_cvt/cts.tcl) builds a trunk of sg13g2_buf_16
+repeaters, at most 400 um apart, from the clock pin along the south edge under
+the tiles and up beside the tile block to the mouths of the horizontal channel.
+At each mouth a tap takes that region's registers and clock gates, and a
+sg13g2_buf_8 the pair of tiles on that side, whose clock pins lie about 370 um
+into the plain channel. The tree builder then builds a tree under each tap,
+under each of the 25 clock gates and under the ring clock, and nothing else.
+
+Measured on the placed top (slow corner, parasitics estimated from placement),
+the ungated registers of each region then arrive within 2.33 to 2.68 ns. The
+tree builder puts the gates on a short tree of their own, so the registers
+behind them came 0.2 to 0.9 ns earlier than the ungated ones, and the tiles'
+registers (pin arrival plus the tile's own tree, 1.11 to 1.33 ns in its slow
+view) 0.1 ns earlier. Delay buffers (sg13g2_buf_4) ahead of the early taps,
+gates and tile buffers bring every group's mean within 0.07 ns of the latest
+group's. The first attempt balanced all groups at once and oscillated, since a
+delay at a tap moves every gate behind it; the taps and tile buffers are now
+balanced first and the gates after them, and a group that overshoots loses a
+buffer again. The run's tree stage placed 44 delays and left the worst group
+mean 0.071 ns from the target of 2.505 ns.
+
+A first trial put rows under a soft blockage in the horizontal channel, so that
+repeaters and the tiles' clock buffers could stand beside the tiles' pins. The
+placer and repair put 120 cells there and the tiles' antenna diodes another
+278, and global routing overflowed 467 times at the channels' crossing and
+mouths. The channels are plain again, and the tiles' clock buffers stand at the
+mouths.
+
+Figures
+-------
+
+====================  ==========  ==========  ==========  ==========  ========
+Run, stage            Setup (ns)  TNS (ns)    Hold (ns)   Hold TNS    Overflow
+====================  ==========  ==========  ==========  ==========  ========
+top-routed, GR        -2.471      -489.859    -0.615      -32.414     0
+top-trunk-trial, GR   -0.151      -0.151      +0.101      0.000       0
+top-trunk, tree       +0.011      0.000       +0.097      0.000       n/a
+top-trunk, GR         -0.049      -0.049      +0.095      0.000       0
+====================  ==========  ==========  ==========  ==========  ========
+
+Setup is at the slow corner and hold at the worse of both corners, from the
+flow's own estimates. ``top-trunk-trial`` was the same trunk on the 694 um tile
+with the single-phase balancing.
