@@ -222,8 +222,10 @@ again in the same way before the RTL was integrated.
    * - 19
      - The plan gave no floorplan, clock tree, power grid or IR split.
      - moderate
-     - Added to the specification with the first placed results.
-     - Placement runs of both levels (runs/).
+     - Added to the specification with the first placed results, and the
+       top's clock trunk and balancing with the routed results.
+     - Placement runs of both levels, and the routed runs ``tile-buf8`` and
+       ``top-trunk`` (runs/).
    * - 20
      - The worst wait behind the previous scan is one cycle longer when the
        previous end-of-event word and the new first hit share a cycle.

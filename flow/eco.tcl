@@ -1,4 +1,9 @@
 source flow/common.tcl
+# The typical corner too, whose Liberty holds some limits tighter than the slow one's (a flop
+# output at 301 fF against 300 fF at the typical corner only).
+set corners {slow typ fast}
+set corner_suffix(typ) typ_1p20V_25C
+set sram_suffix(typ) typ_1p20V_25C
 load_stage 13_droute
 # A sg13g2_buf_1 that the repair put on a routed reset net drove 315 fF at 2.0 ns of slew once
 # the net was routed again: the repair on routed nets takes stronger buffers.
@@ -87,7 +92,18 @@ proc mend_electrical {} {
     }
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {$iterm eq "NULL"} continue
+    # a slew over the limit at a load: its net's driver
+    if {![$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set iterm ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set iterm $other }
+      }
+      if {$iterm eq ""} continue
+      set inst [$iterm getInst]
+    }
     dict set drivers [$inst getName] $iterm
   }
   set sized 0
