@@ -17,10 +17,12 @@ hough_tile_stages := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan
   10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill
 pasni_cvt_stages  := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan:3_macros 5_grid:4_scan \
   7_global:5_grid 8_stitch:7_global 9_placed:8_stitch \
-  10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill 14_eco:13_droute
+  10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill 14_eco:13_droute 15_eco2:14_eco
 # the stage that the final database is written from
 hough_tile_last := 13_droute
-pasni_cvt_last := 14_eco
+pasni_cvt_last := 15_eco2
+# scripts that a stage sources beside its own
+eco2_sources := flow/eco.tcl
 product = $(if $(filter synth,$(2)),build/$(1)/synth.v,build/$(1)/$(2).odb)
 TILE_VIEWS := build/hough_tile/views/hough_tile.lef $(foreach corner,slow typ fast,build/hough_tile/views/hough_tile_$(corner).lib)
 
@@ -61,7 +63,7 @@ endef
 define stage
 build/$(1)/stamps/$(2).sha: $(3) $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS)) FORCE
 	@flow/stamp.sh $$@ $(3) flow/common.tcl flow/stamp.sh flow/run_stage.sh flow/$(word 2,$(subst _, ,$(2))).tcl \
-	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(word 2,$(subst _, ,$(2))).tcl) constraints/$(1).func.sdc $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS))
+	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(word 2,$(subst _, ,$(2))).tcl) $($(word 2,$(subst _, ,$(2)))_sources) constraints/$(1).func.sdc $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sha
 	flow/run_stage.sh $(1) $(word 2,$(subst _, ,$(2)))

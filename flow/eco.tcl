@@ -4,7 +4,12 @@ source flow/common.tcl
 set corners {slow typ fast}
 set corner_suffix(typ) typ_1p20V_25C
 set sram_suffix(typ) typ_1p20V_25C
-load_stage 13_droute
+# Each round repairs the database of the stage before it: flow/eco2.tcl sets a second round.
+if {![info exists eco_from]} {
+  set eco_from 13_droute
+  set eco_to 14_eco
+}
+load_stage $eco_from
 # A sg13g2_buf_1 that the repair put on a routed reset net drove 315 fF at 2.0 ns of slew once
 # the net was routed again: the repair on routed nets takes stronger buffers.
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
@@ -30,8 +35,8 @@ proc extract_routed {database name} {
   }
 }
 
-extract_routed $build/13_droute.odb eco_routed
-report_figures 14_eco_routed
+extract_routed $build/$eco_from.odb ${eco_to}_routed
+report_figures ${eco_to}_routed
 
 set before {}
 foreach inst [[block] getInsts] {
@@ -60,8 +65,8 @@ proc buffer_input_ports {} {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set buffer [odb::dbInst_create [block] $master port_buffer_$count]
-    set branch [odb::dbNet_create [block] port_buffer_${count}_net]
+    set buffer [odb::dbInst_create [block] $master port_buffer_${::eco_to}_$count]
+    set branch [odb::dbNet_create [block] port_buffer_${::eco_to}_${count}_net]
     incr count
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -123,8 +128,8 @@ proc mend_electrical {} {
     if {[[$inst getMaster] isBlock]} continue
     set net [$iterm getNet]
     lassign [$inst getLocation] x y
-    set buffer [odb::dbInst_create [block] $master mend_buffer_$buffered]
-    set branch [odb::dbNet_create [block] mend_buffer_${buffered}_net]
+    set buffer [odb::dbInst_create [block] $master mend_buffer_${::eco_to}_$buffered]
+    set branch [odb::dbNet_create [block] mend_buffer_${::eco_to}_${buffered}_net]
     incr buffered
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -194,11 +199,11 @@ foreach net [dict values $nets] {
   }
 }
 puts "ECO: [llength $changed] cells new, resized or moved, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$eco_to.rpt
 
-set route_options [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
-for {set round 1} {$round <= 3 && [check_antennas -report_file $build/reports/eco_antenna_$round.rpt] > 0} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas -report_file $build/reports/${eco_to}_antenna_$round.rpt] > 0} {incr round} {
   repair_antennas $diode_cell -iterations 1
   check_placement -verbose
   detailed_route {*}$route_options
@@ -210,6 +215,6 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
-save_stage 14_eco
-extract_routed $build/14_eco.odb eco_repaired
-report_figures 14_eco
+save_stage $eco_to
+extract_routed $build/$eco_to.odb ${eco_to}_repaired
+report_figures $eco_to

@@ -1,16 +1,16 @@
 name,figure,value
 hough_tile,bench_event_cycles,200
 hough_tile,bench_latency_cycles,76
-hough_tile,cell_area_um2,301802
+hough_tile,cell_area_um2,302063
 hough_tile,core_area_um2,519517
 hough_tile,die_area_um2,538639
 hough_tile,excepted_endpoints,266
 hough_tile,exceptions,6
-hough_tile,hold_slack_ns,0.099139
+hough_tile,hold_slack_ns,0.100917
 hough_tile,max_delays_ns,15
 hough_tile,period_ns,7.5
-hough_tile,power_mw,13.436
-hough_tile,setup_slack_ns,0.349997
+hough_tile,power_mw,13.4344
+hough_tile,setup_slack_ns,0.373535
 hough_tile,synth_cells,18835
 hough_tile,timed_endpoints,11970
-hough_tile,wire_length_um,935849
+hough_tile,wire_length_um,936408
