@@ -11,7 +11,8 @@ proc straps {block layer net direction} {
       if {$direction eq "vertical" && [$box getDY] > [$box getDX]} {
         lappend centers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [$box yMin] [$box yMax]]
       } elseif {$direction eq "horizontal" && [$box getDX] > [$box getDY]} {
-        lappend centers [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        lappend centers [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] \
+          [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
       }
     }
   }
@@ -34,12 +35,24 @@ foreach inst [$top getInsts] {
   set x1 [expr {[$box xMax] / double($units)}]
   set points {}
   foreach net {VDD VSS} {
-    set rows [lsort -real -unique [straps $tile Metal5 $net horizontal]]
+    # the tile's straps of the net, and the x range that all of them span in the tile
+    set rows {}
+    set left -1e9
+    set right 1e9
+    foreach strap [straps $tile Metal5 $net horizontal] {
+      lassign $strap y strap_left strap_right
+      lappend rows $y
+      set left [expr {max($left, $strap_left)}]
+      set right [expr {min($right, $strap_right)}]
+    }
+    set rows [lsort -real -unique $rows]
+    # a crossing counts where the whole top strap, 2.2 um wide, lies on the tile's straps
     set columns {}
     foreach strap [straps $top TopMetal1 $net vertical] {
       lassign $strap x y0 y1
-      if {$x > $x0 + 1.0 && $x < $x1 - 1.0 && $y0 <= [$box yMin] && $y1 >= [$box yMax]} {
-        lappend columns [format %.2f [expr {$x - $x0}]]
+      set local [expr {$x - $x0}]
+      if {$local > $left + 1.5 && $local < $right - 1.5 && $y0 <= [$box yMin] && $y1 >= [$box yMax]} {
+        lappend columns [format %.2f $local]
       }
     }
     if {[$inst getOrient] ni {R0 MX}} {

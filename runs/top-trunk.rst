@@ -55,3 +55,61 @@ top-trunk, GR         -0.049      -0.049      +0.095      0.000       0
 Setup is at the slow corner and hold at the worse of both corners, from the
 flow's own estimates. ``top-trunk-trial`` was the same trunk on the 694 um tile
 with the single-phase balancing.
+
+Routing and the ECO
+-------------------
+
+Detailed routing ended with no violation; three rounds of antenna repair left
+one net (``head_data[38]``) over the router's own antenna rule, which the
+sign-off antenna check passes. Extracted, the routed top met setup (+0.051 ns
+at the slow corner) and missed hold by 0.070 ns (slow) and 0.030 ns (fast).
+
+The ECO stage (flow/eco.tcl) repairs the routed database with the parasitics
+extracted from its wires, each extraction in a session of its own (extraction
+reorders the wires of the database that it reads, and the router then stopped
+on a slanted segment, DRT-1010). Cells that the repair leaves alone stay
+locked; new and resized cells are legalized around them and only the nets that
+they touch are routed again. A first version, tried on the database of
+``top-routed``, fixed hold but lost 1 ns of setup, because repair put a
+sg13g2_buf_1 on a reset net that drove 315 fF once routed: the ECO now takes no
+sg13g2_buf_1.
+
+The first sign-off run of the ECO's result (below) found 21 input ports that
+met logic without a buffer and nine drivers over 600 fF, which the stage now
+mends first: a buffer beside every input port that meets logic (110 ports),
+and each driver over its limit on the extracted parasitics sized up or given a
+buffer (13 drivers). A second round (flow/eco2.tcl) repairs the first round's
+extracted result: it found one flop output over its limit at the typical
+corner and gave it a buffer.
+
+====================  ==========  ==========  ==========  ==========  ========
+Run, stage            Setup (ns)  TNS (ns)    Hold (ns)   Hold TNS    Overflow
+====================  ==========  ==========  ==========  ==========  ========
+top-trunk, routed     +0.051      0.000       -0.070      -0.159      0
+top-trunk, ECO 1      +0.040      0.000       +0.064      0.000       0
+top-trunk, ECO 2      +0.040      0.000       +0.064      0.000       0
+====================  ==========  ==========  ==========  ==========  ========
+
+These rows are the flow's own figures on extracted parasitics (slow corner for
+setup, the worse corner for hold). The final top has 666,048 instances with
+fill, 331,847 um2 of standard cells and 52.1% utilization with the tiles and
+SRAMs, on a die of 3330.17 by 1675.09 um.
+
+Sign-off runs
+-------------
+
+The first full run (on the routed top before the ECO's port and electrical
+mending) passed lock, design, size, equivalence, structure, crossings, bench,
+coverage, placement, parasitics, antenna, slack, corners, grid, gate-level
+simulation, clocks, constraints, exceptions, SDC, RTL, routing, power, macros,
+IR drop, mutants and LVS, and found electrical misses (nine drivers over
+600 fF, 21 input ports without a buffer). Its slack and clocks pending rows,
+kept from ``top-routed``, matched nothing any more and failed as such. It was
+stopped inside DRC once the ECO had changed the layout.
+
+A second run on the first ECO's result failed power, IR, DRC, LVS and levels
+for want of the tile's report, which a tile sign-off run started beside it had
+emptied; its other checks passed, apart from electrical. The tile's run of
+that time failed IR drop, since the generated power sources then took one
+column of the top's straps beyond the end of the tile's Metal5 straps; the
+generator now keeps to the straps' extent.
