@@ -113,3 +113,23 @@ emptied; its other checks passed, apart from electrical. The tile's run of
 that time failed IR drop, since the generated power sources then took one
 column of the top's straps beyond the end of the tile's Metal5 straps; the
 generator now keeps to the straps' extent.
+
+The recorded run (``signoff run signoff/pasni_cvt.toml --record``, after the
+tile's recorded run with the corrected sources) ran on the second ECO round's
+layout. Lock, size, design, structure, crossings, equivalence, bench,
+placement, antenna, coverage, parasitics, grid, slack, gate-level simulation,
+corners, power, constraints, clocks, exceptions, SDC, RTL, macros, routing, IR
+drop, mutants and LVS passed. Electrical stays open, as listed in
+signoff/pending::
+
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst place4806/X
+        665.3 fF (at most 600), u_merger.broadcast_x[7]$_DFF_P_/Q 353.5 fF
+        (at most 300)
+   fail capacitance/func/typ_1p20V_25C: 1 pins over; worst
+        u_merger.broadcast_x[7]$_DFF_P_/Q 320.3 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst
+        u_hit_ingress0.u_fifo.u_macro/B_REN 0.6419 ns (at most 0.5952)
+
+The same misses appear in shift mode. When this record was written the run was
+still inside DRC (the main deck and four of six extra-rule parts running, one
+part ended), so the top has no verdict yet.
