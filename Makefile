@@ -22,7 +22,8 @@ pasni_cvt_stages  := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan
 hough_tile_last := 13_droute
 pasni_cvt_last := 15_eco2
 # scripts that a stage sources beside its own
-eco2_sources := flow/eco.tcl
+eco_sources := flow/scaled_spef.tcl
+eco2_sources := flow/eco.tcl flow/scaled_spef.tcl
 product = $(if $(filter synth,$(2)),build/$(1)/synth.v,build/$(1)/$(2).odb)
 TILE_VIEWS := build/hough_tile/views/hough_tile.lef $(foreach corner,slow typ fast,build/hough_tile/views/hough_tile_$(corner).lib)
 
@@ -96,7 +97,7 @@ $(1)-timing: build/$(1)/stamps/timing.passed
 
 # routed database, DEF, netlist and parasitics
 build/$(1)/stamps/final.sha: build/$(1)/$($(1)_last).odb FORCE
-	@flow/stamp.sh $$@ build/$(1)/$($(1)_last).odb flow/common.tcl flow/final.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc
+	@flow/stamp.sh $$@ build/$(1)/$($(1)_last).odb flow/common.tcl flow/final.tcl flow/scaled_spef.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc
 
 build/$(1)/final.odb: build/$(1)/stamps/final.sha
 	FINAL_FROM=$($(1)_last) flow/run_stage.sh $(1) final

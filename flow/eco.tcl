@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scaled_spef.tcl
 # The typical corner too, whose Liberty holds some limits tighter than the slow one's (a flop
 # output at 301 fF against 300 fF at the typical corner only).
 set corners {slow typ fast}
@@ -30,8 +31,10 @@ proc extract_routed {database name} {
   puts $file "write_spef $::build/reports/$name.spef"
   close $file
   exec openroad -no_init -no_splash -threads [sta::thread_count] -exit $script > $::build/logs/extract_$name.log 2>@1
+  # read as the sign-off command reads it: unscaled, a 1.5 mm net at 595 fF passed here and drove
+  # 665 fF at the slow corner there
   foreach corner $::corners {
-    read_spef -corner $corner $::build/reports/$name.spef
+    read_spef -corner $corner [scaled_spef $::build/reports/$name.spef $corner $::build/reports/${name}_$corner.spef]
   }
 }
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scaled_spef.tcl
 load_stage $::env(FINAL_FROM)
 global_connect
 
@@ -20,12 +21,13 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
-# The kit's extraction rules hold one nominal model, so every corner reads the same parasitics.
+# The kit's extraction rules hold one nominal model: final.spef is that extraction, and each
+# corner reads it scaled as the sign-off command does.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner [scaled_spef $build/final.spef $corner $build/reports/final_$corner.spef]
 }
 
 report_figures final
