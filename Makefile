@@ -134,7 +134,7 @@ clean-$(1):
 endef
 
 # the routed tile's views for the top, one corner a session
-build/hough_tile/views/hough_tile_%.lib: build/hough_tile/final.odb flow/views.tcl
+build/hough_tile/views/hough_tile_%.lib: build/hough_tile/final.odb flow/views.tcl flow/scaled_spef.tcl
 	CORNER=$* flow/run_stage.sh hough_tile views
 	mv build/hough_tile/logs/views.log build/hough_tile/logs/views_$*.log
 
