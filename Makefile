@@ -187,7 +187,7 @@ HOUGH_TILE_SPEF ?=
 PASNI_CVT_SPEF ?=
 OPENROAD_CHECK := timeout 3600 openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: checks check-scan check-xprop check-grid check-clocks check-flat check-antenna signoff
+.PHONY: checks check-scan check-xprop check-grid check-clocks check-flat check-antenna check-antenna-bad signoff
 
 # The checks build nothing: a database that is missing fails them.
 $(CHECKS)/%.v: FORCE
@@ -240,9 +240,13 @@ check-antenna:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-antenna failed:$$failed"; exit 1; fi
 
+# the strict deck must fail a diode that only Metal3 joins, and pass it once joined on Metal2
+check-antenna-bad:
+	tests/antenna/bad_input.sh $(CHECKS)/antenna/bad
+
 checks:
 	@failed=""; \
-	for check in scan xprop grid clocks flat antenna; do \
+	for check in scan xprop grid clocks flat antenna antenna-bad; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \

@@ -1,5 +1,6 @@
 # LEVEL=NAME CORNER=slow|fast [DATABASE=ODB] [SPEF=FILE] openroad -no_init -exit tests/check_clocks.tcl
 source flow/common.tcl
+source flow/scaled_spef.tcl
 set corner $::env(CORNER)
 set corners [list $corner]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
@@ -111,7 +112,9 @@ if {!$built} finish
 set ::clock_tree_built 1
 read_constraints
 if {$spef ne ""} {
-  read_spef $spef
+  # scaled to the corner as the sign-off command reads it
+  file mkdir build/checks/clocks
+  read_spef [scaled_spef $spef $corner build/checks/clocks/${level}_$corner.spef]
 } else {
   puts "note: no SPEF given, parasitics estimated from placement"
   estimate_parasitics -placement

@@ -54,10 +54,15 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design pasni_cvt
 
+# each extraction scaled to the corner as the sign-off command reads it
+source flow/scaled_spef.tcl
+file mkdir $out
+set top_scaled [scaled_spef $top_spef $corner $out/pasni_cvt_$corner.spef]
+set tile_scaled [scaled_spef $tile_spef $corner $out/hough_tile_$corner.spef]
 proc read_parasitics {} {
-  read_spef $::top_spef
+  read_spef $::top_scaled
   foreach tile $::tiles {
-    read_spef -path $tile $::tile_spef
+    read_spef -path $tile $::tile_scaled
   }
 }
 

@@ -21,7 +21,7 @@ done
 test -f "$gds" || { echo "FAIL missing $gds"; exit 1; }
 gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/antenna.lyrdb"
-klayout -b -r "$out/strict_antenna.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
+klayout -b -r "$out/strict_antenna.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" -rd threads="${THREADS:-4}" \
   > "$out/antenna.log" 2>&1 || { tail -n 20 "$out/antenna.log"; echo "FAIL klayout stopped"; exit 1; }
 # klayout can end with status 0 after an error in the deck
 if grep -q "^ERROR" "$out/antenna.log" || [ ! -s "$out/antenna.lyrdb" ]; then
