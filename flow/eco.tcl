@@ -92,6 +92,7 @@ proc mend_electrical {} {
   report_check_types -max_capacitance -max_slew -violators
   set text [sta::redirect_string_end]
   set drivers {}
+  set macro_loads {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
     set inst [[block] findInst $name]
@@ -101,6 +102,15 @@ proc mend_electrical {} {
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} continue
+    # An SRAM pin 0.6 mm from its driver kept 0.66 ns of slew behind a stronger driver: the wire
+    # is the cause, so a buffer goes beside the pin.
+    if {[[$inst getMaster] isBlock] && ![$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict lappend macro_loads [$net getName] $iterm
+      }
+      continue
+    }
     # a slew over the limit at a load: its net's driver
     if {![$iterm isOutputSignal]} {
       set net [$iterm getNet]
@@ -144,8 +154,29 @@ proc mend_electrical {} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
   }
+  set core [[block] getCoreArea]
+  dict for {name iterms} $macro_loads {
+    set net [[block] findNet $name]
+    set inst [[lindex $iterms 0] getInst]
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create [block] $master mend_buffer_${::eco_to}_$buffered]
+    set branch [odb::dbNet_create [block] mend_buffer_${::eco_to}_${buffered}_net]
+    incr buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst && ![$load isOutputSignal]} {
+        $load disconnect
+        $load connect $branch
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
   global_connect
-  puts "ECO: [dict size $drivers] drivers over a limit, $sized sized up, $buffered given a buffer"
+  puts "ECO: [dict size $drivers] drivers over a limit, $sized sized up, $buffered given a buffer, [dict size $macro_loads] of them beside an SRAM"
 }
 
 remove_fillers
