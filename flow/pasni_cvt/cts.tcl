@@ -316,7 +316,6 @@ proc balance_clock {} {
   set ::clock_tree_built 1
   read_constraints
   set ::tile_tree_ns [tile_tree_ns]
-  set ::delays 0
   set step 0.15
   set tolerance 0.07
   set top_groups {west east tiles_west tiles_east}
@@ -354,9 +353,94 @@ proc balance_clock {} {
     [llength [lsearch -all [lmap inst [[block] getInsts] {$inst getName}] clkdelay_*]]]
 }
 
+# Within a tree the tree builder left the registers 0.31 to 0.35 ns apart at the slow corner (the
+# leaves at the regions' north and south ends latest), so the leaves are balanced before the
+# groups: each leaf that reaches its registers earlier than the latest leaf of its group gets
+# delays ahead of it. A buffer that also drives other clock buffers gets them ahead of its
+# registers instead, to leave its subtree alone. The tree builder's dummy loads (outputs left
+# open) do not count as a subtree.
+proc balance_leaves {} {
+  set ::delays 0
+  set ::clock_tree_built 1
+  read_constraints
+  set step 0.15
+  set tolerance 0.07
+
+  # leaves and their groups, fixed before any delay goes in
+  set core [[block] getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set pins_of {}
+  set group_of {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver ""
+    set mixed 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver $load
+        continue
+      }
+      if {[is_register [$load getInst]]} continue
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set mixed 1 }
+      }
+    }
+    if {$driver eq "" || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    set root [clock_root_net $net]
+    if {$root eq "core_clk"} {
+      set box [$inst getBBox]
+      set root [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "west" : "east"}]
+    }
+    set knob [expr {$mixed ? $iterm : [[$driver getInst] findITerm A]}]
+    dict lappend pins_of $knob $pin
+    dict set group_of $knob $root
+  }
+
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    set latest {}
+    dict for {knob pins} $pins_of {
+      set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      dict set means $knob $mean
+      set group [dict get $group_of $knob]
+      if {![dict exists $latest $group] || $mean > [dict get $latest $group]} {
+        dict set latest $group $mean
+      }
+    }
+    set widest 0.0
+    dict for {group late} $latest {
+      set early $late
+      dict for {knob mean} $means {
+        if {[dict get $group_of $knob] eq $group} { set early [expr {min($early, $mean)}] }
+      }
+      set widest [expr {max($widest, $late - $early)}]
+    }
+    set added 0
+    dict for {knob mean} $means {
+      set early [expr {[dict get $latest [dict get $group_of $knob]] - $mean}]
+      if {$early <= $tolerance} continue
+      set count [expr {min(3, max(1, int($early / $step + 0.5)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_before $knob
+      }
+      incr added $count
+    }
+    puts [format "leaf balance round %d: %d leaves in %d groups, widest group %.3f ns, %d delays added" \
+      $round [dict size $means] [dict size $latest] $widest $added]
+    if {!$added} break
+  }
+}
+
 proc after_clock_tree {} {
   hang_sram_clocks
   split_clock_fanout
+  global_connect
+  balance_leaves
   global_connect
   balance_clock
   global_connect
