@@ -29,6 +29,7 @@ DOWN = -math.pi / 2
 WRITE = 0x01
 RESPONSE = 0x80
 STATUS_DONE = 0
+STATUS_TIMEOUT = 2
 STATUS_ADDRESS = 4
 BLOCK_ID = 0x43565401
 REGISTER = {
@@ -66,14 +67,19 @@ class Registers:
         self.table = {}
         self.status = dict.fromkeys(model.STATUS_NAMES, 0)
 
-    def respond(self, request):
+    def respond(self, request, expired=False):
         header = request >> 48 & 0xFF
         address = request >> 32 & 0xFFFF
         data = request & 0xFFFFFFFF
         write = header & 1
         status = STATUS_DONE
         answer = data
-        if GEOMETRY_BASE <= address < GEOMETRY_BASE + 256:
+        if expired:
+            assert GEOMETRY_BASE <= address < GEOMETRY_BASE + 256, "only a geometry access can time out"
+            status = STATUS_TIMEOUT
+            if not write:
+                answer = 0
+        elif GEOMETRY_BASE <= address < GEOMETRY_BASE + 256:
             entry = address - GEOMETRY_BASE
             if write:
                 self.table[entry] = self.geometry_high << 32 | data
@@ -118,6 +124,8 @@ class Case:
     changes: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     events: int = 0
+    expired: set = field(default_factory=set)
+    shared: list = field(default_factory=list)
 
     def __post_init__(self):
         self.rng = random.Random(self.seed)
@@ -134,6 +142,10 @@ class Case:
 
     def read(self, time, name):
         self.ring.append((time, packet(0, REGISTER[name], 0)))
+
+    def geometry_timeout(self, time, write, value, data=0):
+        self.expired.add(len(self.ring))
+        self.ring.append((time, packet(WRITE if write else 0, GEOMETRY_BASE + value, data)))
 
 
 @dataclass
@@ -405,7 +417,8 @@ def check_order(case, spacing=True):
     for name in ("hit0", "hit1", "cluster"):
         times = [time for time, _ in getattr(case, name)]
         assert all(later > earlier for earlier, later in zip(times, times[1:])), f"{case.name}: {name} out of order"
-    hit_times = [time for time, word in case.hit0 + case.hit1 if model.word_type(word) == model.TYPE_DATA]
+    hit_times = [time for time, word in case.hit0 + case.hit1 if model.word_type(word) == model.TYPE_DATA
+                 and not any(first <= time <= last for first, last in case.shared)]
     assert len(hit_times) == len(set(hit_times)), f"{case.name}: two hits in one cycle"
     if spacing:
         check_spacing(case)
@@ -605,8 +618,6 @@ def mismatch():
     inserted = [(base + i, model.cluster_word(energy, azimuth)) for i, (energy, azimuth) in enumerate(extra)]
     inserted.append((base + CLUSTERS_PER_EVENT, model.end_word(numbers[18])))
     case.cluster[last + 1:last + 1] = inserted
-    # the removed end words merge events on one link, so the spacing rule has no meaning here
-    check_order(case, spacing=False)
 
     lost = {7, 8, 13, 23, 24, 25, 26}
     case.expected_numbers = [numbers[i] for i in range(count) if i not in lost]
@@ -614,6 +625,46 @@ def mismatch():
         f"link 1 end {numbers[7]} removed, cluster event {numbers[13]} removed, "
         f"extra cluster event {numbers[18]}, link 1 end {numbers[23]} and link 0 end {numbers[24]} removed"
     )
+
+    # numbers exactly 2048 apart: link 0 is behind whichever of the two is higher, it drops through an
+    # end word 2048 behind the other's, and a cluster event 2048 away is behind the hit event
+    def place_slot(start, number0, number1, content=None, noise=0, cluster_events=()):
+        for link, number in ((0, number0), (1, number1)):
+            if number is None:
+                continue
+            pairs = content.link_hits[link] if content else [maker.noise(link) for _ in range(noise)]
+            words = getattr(case, f"hit{link}")
+            for index, (value, strip) in enumerate(pairs):
+                words.append((start + 2 * index + link, model.hit_word(value, strip)))
+            words.append((start + 200 + link, model.end_word(number)))
+        time = start + 20
+        for number, clusters in cluster_events:
+            place_clusters(case, time, number, clusters)
+            time = case.cluster[-1][0] + 1
+        return start + 240
+
+    low = (numbers[-1] + 1) % 4096
+    high = (low + 2048) % 4096
+    decided = [maker.busy("cosmic", (high + 1) % 4096), maker.busy("cosmic", (high + 3) % 4096)]
+    unmatched = [maker.background_cluster() for _ in range(4 * CLUSTERS_PER_EVENT)]
+    unmatched = [cluster for cluster in unmatched if not 20 <= cluster[0] <= 80][:CLUSTERS_PER_EVENT]
+    start = time + 400
+    start = place_slot(start, low, high, maker.busy("beam", low))
+    start = place_slot(start, low, None, noise=10)
+    start = place_slot(start, high, None, noise=20)
+    start = place_slot(start, (high + 1) % 4096, (high + 1) % 4096, decided[0],
+                       cluster_events=[((high + 1) % 4096, decided[0].clusters)])
+    start = place_slot(start, (high + 2) % 4096, (low + 2) % 4096, maker.busy("beam", high + 2))
+    start = place_slot(start, (low + 2) % 4096, None, noise=10)
+    place_slot(start, (high + 3) % 4096, (high + 3) % 4096, decided[1],
+               cluster_events=[((low + 3) % 4096, unmatched), ((high + 3) % 4096, decided[1].clusters)])
+    case.events += 4
+    case.expected_numbers += [(high + 1) % 4096, (high + 3) % 4096]
+    case.notes.append(f"numbers 2048 apart: {low} against {high} and {(high + 2) % 4096} against {(low + 2) % 4096} "
+                      f"discarded, cluster event {(low + 3) % 4096} dropped before {(high + 3) % 4096} pairs")
+
+    # the removed end words merge events on one link, so the spacing rule has no meaning here
+    check_order(case, spacing=False)
     return case
 
 
@@ -621,9 +672,12 @@ def mismatch():
 
 PLANE_LEVELS = 17
 PLANE_SPACING_CM = 30
-SWEEP_EVENTS = 90
-SWEEP_TRIALS = 600
+SWEEP_EVENTS = 130
+SWEEP_TRIALS = 900
 SWEEP_HITS_MAX = 64
+LONG_LINK_HITS = 700
+PAUSE_CYCLES = 1400
+TIMEOUT_CYCLES = 1024
 VETO_BINS = {9, 10, 11, 20, 21, 22}
 GROUP_BINS = 8
 COUNT_CHOICES = (1, 2, 3, 4, 5, 6, 7, 9)
@@ -635,6 +689,10 @@ SWEEP_WANTED = (
     ((8, 27, 1, "hold", 2, "stuck1"), (8, 27, 3, 1)),
     ((5, 5, 1, "zero"), (5, 5, 3, 4)),
     ((5, 9, 0, "zero"), (5, 9, 4, 3)),
+    ((0, 20, 1, "wrap"), (0, 20, 3, 9)),
+    ((1, 5, 1, "six"), (1, 5, 2, 8)),
+    ((3, 26, 0, "zero"), (3, 26, 3, 2)),
+    (("score", 0, 1, 1, "inverted"), (0, 1, 2, 3)),
 )
 
 
@@ -647,16 +705,16 @@ def plane_entries():
     return rows
 
 
-def forced(value, bit, mode):
+def forced(value, bit, mode, mask=7):
     if mode == "stuck0":
-        return value & ~bit & 7
+        return value & ~bit & mask
     if mode == "stuck1":
         return value | bit
     return value ^ bit
 
 
 FORCE_MODES = ("stuck0", "stuck1", "inverted")
-COUNTER_FAULTS = (("zero",), ("seven",), ("wrap",)) + tuple(
+COUNTER_FAULTS = (("zero",), ("seven",), ("wrap",), ("six",)) + tuple(
     (place, bit, mode) for place in ("output", "sum", "hold") for bit in (1, 2, 4) for mode in FORCE_MODES)
 
 
@@ -671,10 +729,11 @@ def counter_value(ticks, fault=None):
     def at(place, value):
         return forced(value, fault[1], fault[2]) if kind == place else value
 
+    limit = 6 if kind == "six" else 7
     state = 0
     for increment in ticks:
         count = at("output", state)
-        if increment and (count != 7 or kind == "wrap"):
+        if increment and (count != limit or kind == "wrap"):
             state = at("sum", (count + 1) & 7)
         else:
             state = at("hold", count)
@@ -761,6 +820,16 @@ class SweepScan:
         entry = self.entry(angle, bin_index, upper, lower)
         return better(better(self.prefix[angle][bin_index], entry), self.suffix[angle][bin_index + 1])
 
+    def scored_best(self, angle, bin_index, score):
+        """Best of the row when one bin compares with another score; the top still adds upper and lower."""
+        upper = self.counts[angle][0][bin_index]
+        lower = self.counts[angle][1][bin_index]
+        if not score:
+            return better(self.prefix[angle][bin_index], self.suffix[angle][bin_index + 1])
+        entry = (score, angle * tables.BINS + bin_index, bin_index, upper, lower)
+        best = better(better(self.prefix[angle][bin_index], entry), self.suffix[angle][bin_index + 1])
+        return self.entry(angle, bin_index, upper, lower) if best is entry else best
+
     def vetoes(self, angle, bin_index):
         if (angle, bin_index) not in self.vetoing:
             candidate = model.Candidate(angle, bin_index, 1, 1)
@@ -818,6 +887,15 @@ class SweepScan:
                                     changes.append((angle, self.changed_best(angle, bin_index, *pair)))
                             if changes and self.decide_with(changes) != self.outcome:
                                 killed.add(("select", tile, bin_index, hemisphere, bit, mode))
+            for bin_index in range(tables.BINS):
+                scores = {angle: self.counts[angle][0][bin_index] + self.counts[angle][1][bin_index]
+                          for angle in angles if self.counts[angle][0][bin_index] and self.counts[angle][1][bin_index]}
+                for bit in (1, 2, 4, 8) if scores else ():
+                    for mode in FORCE_MODES:
+                        changes = [(angle, self.scored_best(angle, bin_index, forced(score, bit, mode, 15)))
+                                   for angle, score in scores.items() if forced(score, bit, mode, 15) != score]
+                        if changes and self.decide_with(changes) != self.outcome:
+                            killed.add(("score", tile, bin_index, bit, mode))
         return killed
 
     def reported(self):
@@ -1201,6 +1279,115 @@ def corners():
         sweep.append((decision, maker.points(hits, entries)))
     case.notes += sweep_notes(sweep, planner, killed)
 
+    # wide windows: each rank vetoes behind lines that do not cross, its MIPs at the window's outer edges
+    def window_event(rank, bins):
+        window = case.live.azimuth_window
+        for _ in range(400):
+            angle = rng.choice([other for other in planner.angles if set(planner.reachable[other]) & set(bins)])
+            bin_index = rng.choice(sorted(set(planner.reachable[angle]) & set(bins)))
+            score = rng.randint(4, 10)
+            hits = planner.line(angle, bin_index, *planner.split(score))
+            apart = {other: [other_bin for other_bin in planner.reachable[other] if other_bin < 9 or other_bin > 22]
+                     for other in planner.angles if other != angle}
+            for other in rng.sample([other for other in apart if apart[other]], rank):
+                hits += planner.line(other, rng.choice(apart[other]), *planner.split(score + rng.randint(1, 3)))
+            plus, minus = model.crossings(angle, bin_index)
+            outward = -1 if bin_index < 16 else 1
+            clusters = [(rng.randint(26, 60), (plus + outward * window) % 1024),
+                        (rng.randint(26, 60), (minus - outward * window) % 1024)] + planner.quiet(6)
+            points = maker.points(hits, entries)
+            decision = model.decide_event(number, points, clusters, case.live)
+            described = decision.described
+            if not (decision.veto and described.rank == rank
+                    and (described.candidate.angle, described.candidate.bin) == (angle, bin_index)):
+                continue
+            further = ((plus + outward * (window + 1)) % 1024, (minus - outward * (window + 1)) % 1024)
+            missed = []
+            for index, azimuth in enumerate(further):
+                moved = list(clusters)
+                moved[index] = (clusters[index][0], azimuth)
+                missed.append(model.decide_event(number, points, moved, case.live).track != decision.track)
+            if all(missed) and len(hits) <= SWEEP_HITS_MAX:
+                return hits, clusters
+        raise RuntimeError(f"no window event for rank {rank}")
+
+    slot = 40
+    for window in (170, 341):
+        start += 1500
+        case.write_threshold(start - 750, "AZIMUTH_WINDOW", window, number)
+        first = number
+        for rank in range(model.CANDIDATES):
+            for bins in ((9, 10, 11), (20, 21, 22)):
+                emit(*window_event(rank, bins))
+        case.notes.append(f"AZIMUTH_WINDOW = {window}: events {first} to {number - 1}, a veto at each rank "
+                          "with both MIPs at the outer edges")
+
+    # a window of half a turn or more takes every azimuth
+    start += 1500
+    narrow = case.live
+    case.write_threshold(start - 750, "AZIMUTH_WINDOW", 600, number)
+    for _ in range(400):
+        angle = rng.choice([other for other in planner.angles if set(planner.reachable[other]) & VETO_BINS])
+        bin_index = rng.choice(sorted(set(planner.reachable[angle]) & VETO_BINS))
+        hits = planner.line(angle, bin_index, *planner.split(rng.randint(4, 10)))
+        clusters = [(45, rng.randrange(tables.AZIMUTH_UNITS))] + planner.quiet(4)
+        points = maker.points(hits, entries)
+        full = model.decide_event(number, points, clusters, case.live)
+        if full.veto and not model.decide_event(number, points, clusters, narrow).veto:
+            break
+    else:
+        raise RuntimeError("full turn event")
+    decision = emit(hits, clusters)
+    case.notes.append(f"AZIMUTH_WINDOW = 600: event {decision.number} vetoes with one MIP away from both crossings")
+    start += 1500
+    case.write_threshold(start - 750, "AZIMUTH_WINDOW", 10, number)
+
+    # both hit links offer a hit in every cycle, so the merger takes them in turn while their FIFOs fill;
+    # a geometry read meanwhile finds no free merger cycle and times out
+    long_hits = [rng.choice(planner.plane) for _ in range(2 * LONG_LINK_HITS)]
+    for index in range(LONG_LINK_HITS):
+        case.hit0.append((start + index, spare_hit(case, *long_hits[2 * index])))
+        case.hit1.append((start + index, spare_hit(case, *long_hits[2 * index + 1])))
+    case.hit0.append((start + LONG_LINK_HITS, model.end_word(number)))
+    case.hit1.append((start + LONG_LINK_HITS, model.end_word(number)))
+    clusters = quiet_clusters(12)
+    place_clusters(case, start, number, clusters)
+    case.shared.append((start, start + LONG_LINK_HITS - 1))
+    entry_read = rows[0][0]
+    assert 2 * LONG_LINK_HITS - 40 > TIMEOUT_CYCLES + 200, "the merger must still be issuing hits at the time-out"
+    case.geometry_timeout(start + 40, False, entry_read)
+    decisions.append(model.decide_event(number, maker.points(long_hits, entries), clusters, case.live))
+    case.notes.append(f"long event {number}: {LONG_LINK_HITS} hits on each link in the same cycles, "
+                      f"geometry read of entry {entry_read:02x} from cycle {start + 40} times out")
+    number = (number + 1) % 4096
+    case.events += 1
+    start += 2 * LONG_LINK_HITS + 300
+
+    # a link that stops inside an event keeps the merger inside it, so a geometry write times out and
+    # changes nothing, which the read after the event shows
+    line, upper, lower = maker.cosmic(1, 20, layers=7, halves=(0, 0))
+    words = [spare_hit(case, value, strip) for value, strip in upper + lower]
+    entry_written = rows[1][0]
+    for index, word in enumerate(words):
+        time = start + index if index < 6 else start + PAUSE_CYCLES + index
+        (case.hit0 if index % 2 == 0 else case.hit1).append((time, word))
+    resume = start + PAUSE_CYCLES + len(words)
+    case.hit0.append((resume, model.end_word(number)))
+    case.hit1.append((resume + 1, model.end_word(number)))
+    clusters = table_mips(1, 20) + quiet_clusters(4)
+    place_clusters(case, start, number, clusters)
+    original = case.entries[entry_written].pack()
+    assert PAUSE_CYCLES - 60 > TIMEOUT_CYCLES + 200, "the link must still be stopped at the time-out"
+    case.geometry_timeout(start + 60, True, entry_written, (original & 0xFFFFFFFF) ^ 0x00FF_0F0F)
+    case.ring.append((resume + 300, packet(0, GEOMETRY_BASE + entry_written, 0)))
+    decision = model.decide_event(number, maker.points(upper + lower, entries), clusters, case.live)
+    decisions.append(decision)
+    case.notes.append(f"stopped link in event {number}: geometry write of entry {entry_written:02x} from cycle "
+                      f"{start + 60} times out, {PAUSE_CYCLES} cycles without a hit")
+    number = (number + 1) % 4096
+    case.events += 1
+    start = resume + 600
+
     # read back and status, long after the last event
     final = start + 2000
     case.ring.append((final, packet(WRITE, 0x0100, 0x12345678)))
@@ -1248,7 +1435,9 @@ def sweep_notes(sweep, planner, killed):
     per_angle = " ".join(f"{len(best_bins[angle])}/{len(planner.reachable[angle])}" for angle in range(tables.ANGLES))
     column_faults = tables.ANGLES * tables.BINS * 2 * len(COUNTER_FAULTS)
     select_faults = tables.TILES * tables.BINS * 2 * 3 * 2
+    score_faults = tables.TILES * tables.BINS * 4 * len(FORCE_MODES)
     selected = sum(1 for fault in killed if fault[0] == "select")
+    scored = sum(1 for fault in killed if fault[0] == "score")
     return [
         f"sweep: events {numbers[0]} to {numbers[-1]}, {hits} hits, {vetoes} described by a veto at rank 3, "
         f"{len(sweep) - vetoes} at rank 0",
@@ -1256,8 +1445,9 @@ def sweep_notes(sweep, planner, killed):
         f"sweep described: {len(described)} angle and bin pairs, upper counts {sorted(uppers)}, "
         f"lower counts {sorted(lowers)}, {saturated} saturated from more than 7 hits, "
         f"{heavy} one-hemisphere bins at 7 that lose",
-        f"sweep fault model: {len(killed) - selected} of {column_faults} counter faults "
-        f"and {selected} of {select_faults} row-select faults change a track word",
+        f"sweep fault model: {len(killed) - selected - scored} of {column_faults} counter faults, "
+        f"{selected} of {select_faults} row-select faults and {scored} of {score_faults} bin score faults "
+        "change a track word",
     ]
 
 
@@ -1306,7 +1496,7 @@ def write_case(case, result):
     write_lines(folder / "setup.mem", [f"{request:014x}" for request in setup], 14)
 
     registers.status = dict(result.status)
-    responses = [registers.respond(request) for _, request in case.ring]
+    responses = [registers.respond(request, index in case.expired) for index, (_, request) in enumerate(case.ring)]
     write_lines(folder / "ring.mem", [f"{time:08x}{request:014x}" for time, request in case.ring], 22)
     write_lines(folder / "ring_expect.mem", [f"{response:014x}" for response in responses], 14)
 

@@ -9,6 +9,8 @@ module pasni_cvt_tb;
   localparam real         RING_HALF_NS    = 25.0;
   localparam logic [31:0] ID_VALUE        = 32'h43565401;
   localparam int          RESPONSE_CYCLES = 400;
+  localparam int          TURN_SLACK      = 3;
+  localparam int          TURN_LONG       = 500;
 
   // clocks and resets
   logic core_clk;
@@ -235,6 +237,12 @@ module pasni_cvt_tb;
   int          ring_edges;
   int          releases_with_offer;
   bit          ready_low_seen [3];
+  bit          offered_before [2];
+  int          turn_cycles;
+  int          turn_taken [2];
+  int          turn_gap_max;
+  int          turn_stretches;
+  bit          turn_failed;
 
   int          expect_position;
   bit          expect_optional [MAX_EVENTS];
@@ -255,6 +263,12 @@ module pasni_cvt_tb;
   int          latency_later_max;
   int          latency_later_min;
   int          latency_count;
+
+  function automatic bit hit_offered(input int link);
+    logic [63:0] word;
+    word = link_word(link, link_index[link]);
+    return link_offer[link] && word[31:30] == 2'd0;
+  endfunction
 
   function automatic bit entry_optional(input int index);
     return expect_optional[index] || (boundary_pending && index >= optional_from);
@@ -384,6 +398,31 @@ module pasni_cvt_tb;
     end else if (core_edges >= 2 && (decision_veto !== 1'b0 || decision_track !== 32'd0)) begin
       fail($sformatf("decision_veto %0d track %08h while decision_valid is low", decision_veto, decision_track));
     end
+
+    // round robin: hit links that start offering hits in the same cycle fill their FIFOs alike, so while both
+    // keep offering, the words taken on each stay within a few of the other's
+    if (hit_offered(0) && hit_offered(1) && (turn_cycles > 0 || !(offered_before[0] || offered_before[1]))) begin
+      automatic int gap;
+      turn_cycles++;
+      for (int link = 0; link < 2; link++)
+        if (link_ready[link] === 1'b1)
+          turn_taken[link]++;
+      gap = turn_taken[0] > turn_taken[1] ? turn_taken[0] - turn_taken[1] : turn_taken[1] - turn_taken[0];
+      if (gap > turn_gap_max)
+        turn_gap_max = gap;
+      if (gap > TURN_SLACK && !turn_failed) begin
+        turn_failed = 1'b1;
+        fail($sformatf("cycle %0d: hit links took %0d and %0d words since both started offering hits",
+                       core_cycle - traffic_base, turn_taken[0], turn_taken[1]));
+      end
+    end else if (turn_cycles > 0) begin
+      if (turn_cycles >= TURN_LONG)
+        turn_stretches++;
+      turn_cycles = 0;
+      turn_taken = '{0, 0};
+      turn_failed = 1'b0;
+    end
+    offered_before = '{link_offer[0], link_offer[1]};
 
     // transfers of the cycle that ends at this edge
     if (reserved_offer && link_ready[0] === 1'b1) begin
@@ -757,7 +796,7 @@ module pasni_cvt_tb;
       if (answered && response !== ring_expect[index])
         fail($sformatf("traffic cycle %0d: ring request %014h answered %014h, expected %014h",
                        core_cycle - traffic_base, ring_script[index][55:0], response, ring_expect[index]));
-      if (answered && ring_script[index][48])
+      if (answered && ring_script[index][48] && response[54:52] == 3'd0)
         shadow_write(ring_script[index][47:32], ring_script[index][31:0]);
     end
   endtask
@@ -1265,6 +1304,12 @@ module pasni_cvt_tb;
     core_edges = 0;
     ring_edges = 0;
     releases_with_offer = 0;
+    offered_before = '{1'b0, 1'b0};
+    turn_cycles = 0;
+    turn_taken = '{0, 0};
+    turn_gap_max = 0;
+    turn_stretches = 0;
+    turn_failed = 1'b0;
     for (int link = 0; link < 3; link++) begin
       eoe_first_cycle[link] = 0;
       link_index[link] = 0;
@@ -1410,6 +1455,12 @@ module pasni_cvt_tb;
              ring_packets_seen, ring_busy_seen, ring_response_cycles_max, core_resets, ring_resets);
     if (latency_count > 0)
       $display("latency first %0d, later %0d to %0d cycles", latency_first, latency_later_min, latency_later_max);
+    if (turn_stretches > 0)
+      $display("both hit links offered hits together for %0d cycles or more %0d times, words taken at most %0d apart",
+               TURN_LONG, turn_stretches, turn_gap_max);
+    // the corners case has one such event, without which round robin goes unchecked
+    if (case_name == "corners" && turn_stretches == 0)
+      fail($sformatf("the hit links never offered hits together for %0d cycles", TURN_LONG));
     if (check_workload) begin
       if (decisions_seen < 2) begin
         fail("fewer than two decisions in the workload");
