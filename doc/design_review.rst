@@ -146,8 +146,9 @@ Findings of the second review
      - Every request is answered with a status: done, busy, timeout (no free
        cycle within 1024 core cycles), reset or address. A master keeps one
        request outstanding.
-     - ``test=workload`` (ring traffic during the sustained workload) and
-       ``test=ring_reset``.
+     - ``test=workload`` (ring traffic during the sustained workload),
+       ``test=ring_reset`` and ``test=corners`` (a read and a write that time
+       out).
 
 Findings of the review of the specification
 -------------------------------------------
@@ -238,7 +239,8 @@ again in the same way before the RTL was integrated.
      - minor
      - Behind is 1 to 2048, and the tie at 2048 is broken (link 0, or the
        cluster event, is behind).
-     - The model's own checks. The bench does not drive a 2048 difference.
+     - The model's own checks and ``test=mismatch`` (either hit link 2048
+       ahead, and a cluster event 2048 away).
    * - 22
      - Several counter increments in one cycle, a read during an increment and
        the drop count of a lost end-of-event word were unspecified.

@@ -56,7 +56,7 @@ commit 9861ec3), both on the frozen RTL.
 | Every scripted register within one site row after routing | 1,716 of 1,716 at 0.00 um (`make check-grid`) | 1,716 of 1,716 at 0.00 um in each of the four instances (`make check-grid`) |
 | Cells (planned 18,800 tile, about 12,000 top) | 17,497 logic cells, 2,175 flops | 13,847 synthesized cells; 331,847 um2 of routed standard cells |
 | Coverage, 90% of lines and branches | 100% and 100% | passes |
-| Mutants (26 of 30, 14 of 20 in control) | 28 of 30 and 18 of 20 | passes (survivors listed below) |
+| Mutants (26 of 30, 14 of 20 in control) | 30 of 30 and 20 of 20 | 29 of 30 and 18 of 20; the three survivors change no defined behaviour (below) |
 
 ## Project's own checks on the routed layouts
 
@@ -104,25 +104,28 @@ here.
 4. `make signoff` has not run end to end from a clean checkout: the levels
    were built stage by stage with the same make targets, in the same build
    folder, and both sign-off runs and the checks ran on the results.
-5. Mutant survivors without a better test yet: in the top, a bit of the
-   candidate limits, a synchronizer stage without reset (which only moves
-   timing by one core cycle), the merger's round-robin order (counters do not
-   depend on hit order) and a top-four flop without reset; in the tile, the
-   score sum's low bit, a saturation at 6 and two saturation compares at
-   single bins.
-6. The bench never reaches the ring's timeout status (it would need over 1024
-   cycles of hits without an end marker) and never drives event numbers
-   exactly 2048 apart (the model's own checks cover that rule).
-7. The kit's RC rules are nominal only, so the three corners' SPEF files of
+5. Three mutants of the top survive; with `scan_mode` low, none of them
+   changes a behaviour that the specification defines. Mutant 24 takes the
+   reset off the ring-reset synchronizer in the bridge's core half, so the
+   bridge leaves a core reset two cycles earlier; the request synchronizer,
+   cleared by the same reset, holds every request off for three cycles, so
+   nothing starts in those two. Mutant 102 takes the reset off the top four's
+   `sorted_last`; the synchronized core reset lasts at least two edges, and at
+   the first of them `sorted_last` loads `records_complete`, which the reset
+   holds low. Mutant 109 takes the reset off one tile counter, which then
+   keeps a count from an event cut by a core reset until the next scan clears
+   it; that scan belongs to the first event after the release, whose decision
+   the specification leaves undefined.
+6. The kit's RC rules are nominal only, so the three corners' SPEF files of
    the tile are the same extraction, and sign-off scales it by 1.12 and 0.88.
-8. The tile's power sources in its sign-off configuration are the crossings of
+7. The tile's power sources in its sign-off configuration are the crossings of
    the tile that the top's straps cross least often (u_tile0); the other three
    tiles are crossed at other x positions.
-9. The top's clock carries 44 balancing delay buffers (sg13g2_buf_4) and a
+8. The top's clock carries 44 balancing delay buffers (sg13g2_buf_4) and a
    trunk of nine sg13g2_buf_16, for a mean register insertion delay of
    2.23 ns at the slow corner (`make check-clocks`), which the 5% derate counts against setup.
-10. The strict antenna deck (tests/antenna/) found no marker on either level,
-    and has not been seen to fail on a bad input.
+9. The strict antenna deck (tests/antenna/) found no marker on either level,
+   and has not been seen to fail on a bad input.
 
 ## Using the repository
 
