@@ -83,6 +83,7 @@ top-leaves, tree         +0.116      0.000       +0.092      n/a
 top-leaves, GR           -0.102      -0.698      +0.096      0
 top-leaves, routed       -0.095      -0.665      +0.030      0
 top-leaves, ECO 2        +0.161      0.000       +0.051      0
+top-leaves, ECO 3        +0.161      0.000       +0.051      0
 =======================  ==========  ==========  ==========  ========
 
 The setup misses of ``top-leaves`` at global route and after routing were
@@ -95,9 +96,30 @@ after its ECO.
 Sign-off
 --------
 
-The sign-off runs of ``top-views`` and ``top-leaves`` were started with
---record. The DRC of the top is most of a run: in ``top-trunk`` the maximum
-rule set took 3.6 hours and the latch-up part (run flat on one thread) had not
-ended after 4.2 hours; every DRC part that ended reported 0 markers in both
-``top-trunk`` and ``top-views``. The verdicts are in the README as far as they
-had come when it was written.
+The first sign-off run of ``top-leaves`` (after two ECO rounds) failed
+electrical on one pin::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        u_merger.broadcast_y[6]$_DFF_P_/Q 316.3 fF (at most 300)
+
+The second round's own report showed it too, since that round's rerouting
+made it. A third round (flow/eco3.tcl) gave the flop a buffer, and the run was
+started again with --record on that layout. Lock, design, size, structure,
+equivalence, bench, crossings, placement, parasitics, electrical (19 of 19),
+antenna, slack (42 of 42), coverage, corners, clocks, constraints, exceptions,
+SDC, grid, gate-level simulation, power, routing, macros, RTL, IR drop,
+mutants (29 of 30 and 18 of 20, survivors 24, 102 and 109) and LVS (13 of 13)
+passed.
+
+The DRC of the top is most of a run. In ``top-trunk`` the maximum rule set
+took 3.6 hours and the latch-up part (run flat on one thread) was stopped
+after 5 hours without an end; every DRC part that ended reported 0 markers in both
+``top-trunk`` and ``top-views``. The DRC of ``top-leaves`` was still running
+when this record was written.
+
+The project's own clock check on the routed ``top-leaves`` reads the
+registers at 2.308 to 2.702 ns and the SRAM clock pins at 2.144 to 2.291 ns
+(slow corner), a skew of 0.559 ns against the check's 0.30 ns. The leaf
+balancing held on the placed estimate only, and the SRAM buffers, siblings of
+the leaves, did not follow their leaves' delays. Flat timing passes in both
+modes at both corners (worst setup +0.132 ns, worst hold +0.051 ns).

@@ -12,10 +12,12 @@ the top (`pasni_cvt`, with its four tiles and five SRAMs).
 ![routed top](runs/pictures/pasni_cvt_routed.png)
 
 **The design is not signed off.** The tile passes every check of the sign-off
-command at its targets. The top, rebuilt around its own clock trunk and
-repaired on its extracted parasitics, meets setup, hold and its clock checks,
-and is held open by electrical misses on the nets that cross the tile block's
-plain channel (signoff/pending). RTL freeze is declared below.
+command at its targets. The top (run `top-leaves`) is rebuilt on tile views
+and ECO rounds that read the extracted parasitics scaled per corner as
+sign-off reads them, and passes every sign-off check that has ended on it,
+electrical included. Its DRC has not ended: on the top the maximum rule set
+takes about 3.6 hours and the latch-up rules more than 4 hours, and no
+run has reached its end yet. RTL freeze is declared below.
 
 ## RTL freeze
 
@@ -33,30 +35,32 @@ Figures come from the runs named in the table (records in runs/, sign-off
 figures in runs/signoff.csv). Sign-off figures are from `signoff run`
 (version 1.6d), the others from the project's own scripts or the flow. The
 tile run is `tile-buf8` (flow of commit dc424ac, sign-off configuration with
-the power sources of commit 9861ec3) and the top run `top-trunk` (flow of
-commit 9861ec3), both on the frozen RTL.
+the power sources of commit 9861ec3) and the top run `top-leaves` (flow of
+commit a60aef7, runs/top-leaves.rst), both on the frozen RTL. The top's
+sign-off run writes its record only at its end, after DRC, so its figures here
+are read from the checks that had ended in that run's log.
 
 | Target | Tile | Top |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS (`tile-buf8`) | no verdict yet: the full run on `top-trunk` (with --record) passed every check that had ended, left electrical open (in signoff/pending), and was still inside DRC when this README was written |
-| Setup at 1.08 V, 125 C with 5% OCV, 0.2 ns uncertainty | +0.374 ns | met: the sign-off slack check passes at every corner in both modes; +0.040 ns in the flow's own timing on the extracted parasitics |
-| Hold at 1.32 V, -40 C, 50 ps uncertainty | +0.101 ns | met in sign-off; +0.064 ns fast and +0.110 ns slow in the flow's own timing |
+| Sign-off verdict | SIGNOFF PASS (`tile-buf8`) | no verdict yet: the full run on `top-leaves` (with --record) passed every check that had ended when this README was written, and its DRC was still running (see What is open) |
+| Setup at 1.08 V, 125 C with 5% OCV, 0.2 ns uncertainty | +0.374 ns | met: the sign-off slack check passes at every corner in both modes; +0.161 ns in the flow's own timing on the scaled extraction |
+| Hold at 1.32 V, -40 C, 50 ps uncertainty | +0.101 ns | met in sign-off; +0.051 ns fast and +0.221 ns slow in the flow's own timing |
 | Port budgets (hits 3.4 ns, clusters 4.1 ns, decision 3.0 ns, ring and scan 40%) | tile budgets derived from the channel, met; port skew 0.152 ns | met in both modes; the sign-off clock checks (port skew, clock skew, clock slew) pass |
-| Utilization 58% tile, 52% top, within 2 points | 58.1% | 52.1%, tiles and SRAMs included |
+| Utilization 58% tile, 52% top, within 2 points | 58.1% | 52.2%, tiles and SRAMs included |
 | Outline: top about 2:1, tiles near square | 733.92 x 733.92 um | 3330.17 x 1675.09 um |
 | Channels between tiles at most 30 um | n/a | 29.76 um between the columns, 29.64 um between the rows |
 | Links west, decisions east, ring and scan south | all tile pins north (floorplan check) | floorplan check passes on the routed top |
 | Routing layers: tile Metal1-4, grid Metal5; top Metal1-5, grid Metal5, TopMetal1-2 | routing check passes | routing check passes, 0 router violations |
-| Static IR drop, 2.0% tile share, 1.0% top share | 0.071%, fed at the points where the top's straps cross the tile | IR check passes |
-| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS passes | LVS passes; DRC not finished (see the verdict row) |
-| Clock: tile insertion and skew (slow corner) | 1.39 ns mean, 0.234 ns skew, 52 ps slew | registers 2.00 to 2.40 ns, mean 2.23 ns; SRAM pins 2.14 to 2.26 ns; tiles' registers 2.17 to 2.40 ns (`make check-clocks`) |
+| Static IR drop, 2.0% tile share, 1.0% top share | 0.071%, fed at the points where the top's straps cross the tile | IR check passes (own drop of the top 0.12% and 0.19%, one per rail, from the IR logs) |
+| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS passes | LVS passes (13 of 13); DRC not finished (see What is open) |
+| Clock: tile insertion and skew (slow corner) | 1.46 ns mean, 0.246 ns skew (`make check-clocks`) | registers 2.308 to 2.702 ns, mean 2.492 ns; SRAM pins 2.144 to 2.291 ns; tiles' registers 2.348 to 2.597 ns (`make check-clocks`); sign-off clock checks pass |
 | 192-hit events in 200 cycles | `bench_event_cycles` 200 (bench run `test=workload`) | same bench |
 | Latency at most 90 cycles | `bench_latency_cycles` 76 | same bench |
 | Gate-level netlists bit-exact on the workload | gatesim passes (synthesized and final netlists) | gatesim passes, 24 of 24 |
 | Every scripted register within one site row after routing | 1,716 of 1,716 at 0.00 um (`make check-grid`) | 1,716 of 1,716 at 0.00 um in each of the four instances (`make check-grid`) |
-| Cells (planned 18,800 tile, about 12,000 top) | 17,497 logic cells, 2,175 flops | 13,847 synthesized cells; 331,847 um2 of routed standard cells |
+| Cells (planned 18,800 tile, about 12,000 top) | 17,497 logic cells, 2,175 flops | 13,847 synthesized cells; 337,373 um2 of routed standard cells |
 | Coverage, 90% of lines and branches | 100% and 100% | passes |
-| Mutants (26 of 30, 14 of 20 in control) | 30 of 30 and 20 of 20 | 29 of 30 and 18 of 20; the three survivors change no defined behaviour (below) |
+| Mutants (26 of 30, 14 of 20 in control) | 30 of 30 and 20 of 20 (sign-off's mutants check with the current bench, own output folder, not recorded) | 29 of 30 and 18 of 20; the survivors 24, 102 and 109 change no defined behaviour (below) |
 
 ## Project's own checks on the routed layouts
 
@@ -66,66 +70,78 @@ table above; logs under build/checks/.
 
 | Check | Result |
 | --- | --- |
-| Scan shift simulation (Icarus, every chain of both levels, the tiles' chains through the top) | passes: 12 chains of the top (the tiles' eight through it) flushed over 1,344 shift cycles, and both chains of the tile |
+| Scan shift simulation (Icarus, every chain of both levels, the tiles' chains through the top) | passes: 12 chains of the top (the tiles' eight through it) and both chains of the tile |
 | Four-state reset simulation (Icarus, no control output unknown after reset) | passes |
 | Scripted registers within one site row, tile and all four tile instances | passes: 1,716 of 1,716 at 0.00 um in the tile and in each of the four instances |
-| Utilization, clock skew and insertion delay, each level and corner | tile passes (58.1%; skew 0.234 ns slow, 0.083 ns fast); top 52.1%, **skew 0.399 ns at the slow corner against the check's 0.30 ns** (registers 2.00 to 2.40 ns, mean 2.23 ns; tiles' registers 2.17 to 2.40 ns), 0.169 ns fast; ring clock 0.021 ns |
-| Flat timing across the hierarchy (top and tile netlists and parasitics, both modes, slow and fast) | **misses setup by 0.039 ns** at the slow corner in functional mode (cluster_valid to cluster_ready); fast corner and shift mode pass; worst paths across the tile boundary +1.71 ns setup and +0.31 ns hold (fast) |
-| Floorplan check on the routed databases (edges, macros, keep-outs, scan chains through hold repair's delay cells) | passes on both levels |
-| Antenna deck without the credit for diodes that only a higher metal reaches | 0 markers in the tile and in the top (both levels' diodes at the tiles' pins); **not yet seen to fail on a bad input**, since no layout at hand breaks it |
+| Utilization, clock skew and insertion delay, each level and corner | tile passes (58.1%; skew 0.246 ns slow, 0.079 ns fast); top 52.2%, **skew 0.559 ns at the slow corner against the check's 0.30 ns** (SRAM pins from 2.144 ns, registers to 2.702 ns), 0.213 ns fast; ring clock 0.160 ns slow |
+| Flat timing across the hierarchy (top and tile netlists and parasitics, both modes, slow and fast) | passes in both modes at both corners; worst setup +0.132 ns (slow, functional, cluster_valid to cluster_ready), worst hold +0.051 ns (fast); across the tile boundary at least +1.225 ns of setup and +0.244 ns of hold |
+| Floorplan check on the routed databases (edges, macros, keep-outs, scan chains through hold repair's delay cells) | passes on both levels (run by hand on the final databases: `LEVEL=... DATABASE=build/LEVEL/final.odb openroad -exit tests/check_floorplan.tcl`) |
+| Antenna deck without the credit for diodes that only a higher metal reaches | 0 markers in the tile and in the top (`top-leaves`); on a generated bad input (a gate whose diode only Metal3 reaches) it fails with 6 markers where the kit's deck passes, and it passes the same gate with the diode joined on Metal2 (`make check-antenna-bad`) |
+
+The clock and flat-timing checks read each corner's parasitics scaled as
+sign-off reads them (1.12 slow, 0.88 fast). Read nominal, the flat check on
+`top-trunk` had missed setup by 0.039 ns; read scaled, the same layout missed
+by 0.163 ns.
 
 ## What is open
 
-The design is not signed off. Each miss of the sign-off command stands in
-signoff/pending with its figure and cause; the project's own misses are listed
+The design is not signed off. No miss of the sign-off command is open in
+signoff/pending; the project's own misses and the unfinished runs are listed
 here.
 
-1. Top electrical (`pasni_cvt:electrical`). Nets cross the tile block's
-   plain horizontal channel, 1.5 mm from the west region to the east mouth,
-   and load their drivers with up to 665 fF at the slow corner against a limit
-   of 600 fF. No repeater can stand in the channel and a larger driver does not
-   lower the load. Rows under a soft blockage in the whole channel overflowed
-   global routing (runs/top-trunk.rst); an island of rows of about 80 um in the
-   channel's middle, crossed by a TopMetal1 strap, would take one repeater a
-   net. The merger's broadcast_x[7] flop drives 353.5 fF (limit 300 fF), and
-   the hit FIFO's B_REN and B_MEN pins see 0.642 ns of slew (limit 0.595 ns);
-   the ECO's own check on the extracted parasitics reported neither, and a
-   third round would need a check that reads the sign-off limits per pin.
-2. Own clock check: the top's core clock reaches its sinks within 0.399 ns at
-   the slow corner (2.00 to 2.40 ns), against the check's own bound of 0.30 ns
-   (0.169 ns at the fast corner). The regions' register trees spread by up to
-   0.35 ns each; the sign-off clock checks (skew, port skew, slew) pass.
-3. Own flat timing: the flat top with the tiles' netlists misses setup by
-   0.039 ns at the slow corner on the cluster_valid input path, whose budget
-   counts from the mean clock arrival; flat, that mean includes the tiles'
-   registers. The same path passes in sign-off and in the flow (+0.040 ns).
-   Every other corner and mode passes, and the worst paths across the tile
-   boundary hold 1.71 ns of setup and 0.31 ns of hold.
+1. The top's DRC has not ended in any run. In `top-trunk` every DRC part but
+   the latch-up rules ended with 0 markers (the maximum rule set after 3.6
+   hours), and the latch-up part, which the command runs flat on one thread,
+   was stopped after 5 hours without an end. The run on `top-views` was
+   stopped with the same two parts unfinished, all others at 0 markers. The
+   DRC of the `top-leaves` run was still running when this README was
+   written; at about five hours it needs a run started well ahead.
+2. Own clock check: the top's core clock reaches its sinks within 0.559 ns at
+   the slow corner, against the check's own bound of 0.30 ns. The leaf
+   balancing of the tree stage brought the placed registers within 0.162 ns,
+   but it works on parasitics estimated from placement, and on the routed top
+   the registers spread from 2.308 to 2.702 ns again. The SRAM clock buffers
+   hang beside leaves as siblings and do not receive the leaves' delays, so
+   the SRAM pins now arrive 0.2 to 0.35 ns before the registers (2.144 to
+   2.291 ns). Balancing belongs in the ECO, on the extracted parasitics, with
+   each SRAM's buffer moved with its leaf. The sign-off clock checks (skew,
+   port skew, slew) pass.
+3. The leaf balancing added 446 delay buffers (489 balancing delays in all)
+   and raised the mean register insertion delay from 2.23 to 2.49 ns at the
+   slow corner, which costs clock power and counts against setup through the
+   5% derate; the flow's setup went from +0.013 ns (`top-views`, without it)
+   to +0.161 ns.
 4. `make signoff` has not run end to end from a clean checkout: the levels
-   were built stage by stage with the same make targets, in the same build
-   folder, and both sign-off runs and the checks ran on the results.
+   were built stage by stage with the same make targets, and both sign-off
+   runs and the checks ran on the results. The tile's recorded sign-off run
+   (`tile-buf8`) predates the current bench, whose mutants check was run on
+   the tile only into a folder of its own.
 5. Three mutants of the top survive; with `scan_mode` low, none of them
    changes a behaviour that the specification defines. Mutant 24 takes the
    reset off the ring-reset synchronizer in the bridge's core half, so the
    bridge leaves a core reset two cycles earlier; the request synchronizer,
    cleared by the same reset, holds every request off for three cycles, so
-   nothing starts in those two. Mutant 102 takes the reset off the top four's
-   `sorted_last`; the synchronized core reset lasts at least two edges, and at
-   the first of them `sorted_last` loads `records_complete`, which the reset
-   holds low. Mutant 109 takes the reset off one tile counter, which then
-   keeps a count from an event cut by a core reset until the next scan clears
-   it; that scan belongs to the first event after the release, whose decision
-   the specification leaves undefined.
-6. The kit's RC rules are nominal only, so the three corners' SPEF files of
-   the tile are the same extraction, and sign-off scales it by 1.12 and 0.88.
+   nothing starts in those two. This is argued from the RTL and was not
+   proved. Mutant 102 takes the reset off the top four's `sorted_last`; the
+   synchronized core reset lasts at least two edges, and at the first of them
+   `sorted_last` loads `records_complete`, which the reset holds low. Mutant
+   109 takes the reset off one tile counter, which then keeps a count from an
+   event cut by a core reset until the next scan clears it; that scan belongs
+   to the first event after the release, whose decision the specification
+   leaves undefined.
+6. The kit's RC rules are nominal only; sign-off scales the one extraction by
+   1.12 and 0.88, and the flow, the tile's views and the checks now read the
+   same scaled copies (flow/scaled_spef.tcl).
 7. The tile's power sources in its sign-off configuration are the crossings of
    the tile that the top's straps cross least often (u_tile0); the other three
    tiles are crossed at other x positions.
-8. The top's clock carries 44 balancing delay buffers (sg13g2_buf_4) and a
-   trunk of nine sg13g2_buf_16, for a mean register insertion delay of
-   2.23 ns at the slow corner (`make check-clocks`), which the 5% derate counts against setup.
-9. The strict antenna deck (tests/antenna/) found no marker on either level,
-   and has not been seen to fail on a bad input.
+8. The strict antenna deck sets the diode credit to zero at every level, so
+   its limits for gates with a diode (Ant.e, Ant.f) can never fire: a Metal2
+   ratio of 25,000 with the diode on Metal2 passes it, where the kit's deck
+   reports it. The kit's deck still judges those limits.
+9. The tile's GDS is streamed again whenever its database is newer, and the
+   stream carries a date, so a rebuilt GDS differs from the one that the
+   tile's sign-off report names, byte for byte, with the same layout.
 
 ## Using the repository
 
@@ -148,8 +164,8 @@ The test command, which CI runs on every landing, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 (coverage holds 90% of lines and branches at each level), the tile flow
 through placement, `signoff run --early` on both levels and the floorplan
-check. From an empty clone with an empty HOME it passed in 19 min 15 s on 4
-threads (commit 3c5c9d1). `make signoff` rebuilds both levels to GDS, runs the
+check. From an empty clone with an empty HOME it passed in 21 min 7 s on 4
+threads (commit c260764). `make signoff` rebuilds both levels to GDS, runs the
 sign-off command on both and the project's own checks (`make checks`,
 including the strict antenna deck). `make tile-power-sources` rewrites the
 tile's [power] section from the routed top (generated by
