@@ -1,4 +1,7 @@
-include = "signoff/pasni_cvt.limits.toml"
+# The deck set is chosen by the variable "decks": "main" (default) runs the kit's
+# main DRC rules, as a release run does above 10,000 cells; "extra" adds the
+# kit's extra rules (maximum rule set, latch-up), which run for hours on this die.
+include = ["signoff/pasni_cvt.limits.toml", "signoff/pasni_cvt.decks_$decks.toml"]
 design = "designs/pasni_cvt.json"
 patience = 3
 
@@ -67,3 +70,6 @@ what = "unread_input"
 names = ["cluster_data[20]", "cluster_data[21]", "cluster_data[22]", "cluster_data[23]", "cluster_data[24]",
          "cluster_data[25]", "cluster_data[26]", "cluster_data[27]", "cluster_data[28]", "cluster_data[29]"]
 reason = "the cluster word defines no field in bits 29:20, and the interface ignores them"
+
+[vars]
+decks = "main"
