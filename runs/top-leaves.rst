@@ -114,8 +114,34 @@ passed.
 The DRC of the top is most of a run. In ``top-trunk`` the maximum rule set
 took 3.6 hours and the latch-up part (run flat on one thread) was stopped
 after 5 hours without an end; every DRC part that ended reported 0 markers in both
-``top-trunk`` and ``top-views``. The DRC of ``top-leaves`` was still running
-when this record was written.
+``top-trunk`` and ``top-views``. The DRC of ``top-leaves`` with the kit's extra
+rules was stopped unfinished at the end of a session.
+
+The top's configuration now leaves the kit's extra rules out of its sign-off
+run (``decks.extra_rules = false``, which the command allows above 10,000
+cells and which a release run applies), and runs them in a run of their own
+(``-D decks=extra --only drc``). The sign-off run on ``top-leaves``
+(``signoff run signoff/pasni_cvt.toml --record -j 8``, 15:18 to 16:05) ended
+``SIGNOFF PASS``::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 2632 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  levels       1 of 1 items passed
+   figures: ... setup_slack_ns=0.29211 hold_slack_ns=0.051212 power_mw=69.517 ...
+   SIGNOFF PASS pasni_cvt: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv. The main rules took 17 minutes of the
+DRC (front end, back end and wells). The tile's sign-off was run again with
+the current bench (``--record``, own output folder) and ended ``SIGNOFF PASS``
+on the same GDS. Density is not judged (the command's default; the layout has
+no metal fill).
 
 The project's own clock check on the routed ``top-leaves`` reads the
 registers at 2.308 to 2.702 ns and the SRAM clock pins at 2.144 to 2.291 ns
