@@ -17,14 +17,17 @@ hough_tile_stages := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan
   10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill
 pasni_cvt_stages  := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan:3_macros 5_grid:4_scan \
   7_global:5_grid 8_stitch:7_global 9_placed:8_stitch \
-  10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill 14_eco:13_droute 15_eco2:14_eco 16_eco3:15_eco2
+  10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill 14_eco:13_droute 15_eco2:14_eco 16_eco3:15_eco2 \
+  17_skew:16_eco3 18_skew2:17_skew
 # the stage that the final database is written from
 hough_tile_last := 13_droute
-pasni_cvt_last := 16_eco3
+pasni_cvt_last := 18_skew2
 # scripts that a stage sources beside its own
 eco_sources := flow/scaled_spef.tcl
 eco2_sources := flow/eco.tcl flow/scaled_spef.tcl
 eco3_sources := flow/eco.tcl flow/scaled_spef.tcl
+skew_sources := flow/eco.tcl flow/scaled_spef.tcl
+skew2_sources := flow/skew.tcl flow/pasni_cvt/skew.tcl flow/eco.tcl flow/scaled_spef.tcl
 product = $(if $(filter synth,$(2)),build/$(1)/synth.v,build/$(1)/$(2).odb)
 TILE_VIEWS := build/hough_tile/views/hough_tile.lef $(foreach corner,slow typ fast,build/hough_tile/views/hough_tile_$(corner).lib)
 
