@@ -180,6 +180,12 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
+# The kit's extra DRC rules (maximum rule set, latch-up) on the top, which its sign-off
+# configuration leaves out above 10,000 cells: a run of its own, of several hours on this die.
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/pasni_cvt.toml -D decks=extra --only drc -j $(THREADS) --out build/signoff/pasni_cvt.extra
+
 # Own checks of both levels, beside signoff. Until the layout is routed they read the placed
 # databases and netlists written from them. The signoff target passes the routed files.
 CHECKS := build/checks

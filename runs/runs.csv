@@ -17,3 +17,4 @@ top-trunk,2026-12-23,pasni_cvt,routed,0.040,0.000,0.064,0,,5578318
 top-eco-scaled,2026-12-23,pasni_cvt,eco,-0.072,-0.072,0.051,0,,5578318
 top-views,2026-12-23,pasni_cvt,signoff,0.013,0.000,0.060,0,,5578318
 top-leaves,2026-12-23,pasni_cvt,signoff,0.161,0.000,0.051,0,,5578318
+top-skew,2026-12-23,pasni_cvt,signoff,0.349,0.000,0.042,0,0,5578318
