@@ -476,7 +476,11 @@ each region's registers and clock gates and a buffer for each pair of tiles
 take the clock. The tree builder builds a tree under each tap and under each
 clock gate, and delay buffers ahead of the early taps, gates and tile buffers
 then bring every group's mean arrival within 0.07 ns of the latest group's. The
-SRAM clock pins hang beside the nearest register leaf.
+SRAM clock pins hang beside the nearest register leaf. On the routed top, two
+ECO rounds move each group of sinks (the registers behind a gate, an SRAM, the
+registers of one leaf) by whole delay buffers into a window of 0.26 ns around
+the tiles' registers, on the extracted parasitics; the tiles' own tree spreads
+0.25 ns and sets the top's skew.
 
 Size
 ----
