@@ -197,6 +197,11 @@ HOUGH_TILE_SPEF ?=
 PASNI_CVT_SPEF ?=
 OPENROAD_CHECK := timeout 3600 openroad -no_init -no_splash -threads $(THREADS) -exit
 
+.PHONY: check-formal
+# the top's mutant 24 against the RTL, by k-induction, and two bad inputs that must fail
+check-formal:
+	tests/formal/mutant24/run.sh $(CHECKS)/formal/mutant24
+
 .PHONY: checks check-scan check-xprop check-grid check-clocks check-flat check-antenna check-antenna-bad signoff
 
 # The checks build nothing: a database that is missing fails them.
@@ -256,7 +261,7 @@ check-antenna-bad:
 
 checks:
 	@failed=""; \
-	for check in scan xprop grid clocks flat antenna antenna-bad; do \
+	for check in scan xprop grid clocks flat antenna antenna-bad formal; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \

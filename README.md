@@ -114,8 +114,14 @@ open:
    reset off the ring-reset synchronizer in the bridge's core half, so the
    bridge leaves a core reset two cycles earlier; the request synchronizer,
    cleared by the same reset, holds every request off for three cycles, so
-   nothing starts in those two. This is argued from the RTL and was not
-   proved. Mutant 102 takes the reset off the top four's `sorted_last`; the
+   nothing starts in those two. `make check-formal` proves it for
+   `cvt_registers` by k-induction (SymbiYosys, depth 8): with `scan_mode` low
+   and every core reset held across at least one rising edge, which the core
+   reset synchronizer gives, all eleven outputs of the original and the mutant
+   are equal after a first reset of two edges. It assumes that the flops
+   without a reset power up equal in both copies, and it fails, as it must,
+   when the request synchronizer loses its reset too and when a later reset
+   pulse falls between two edges. Mutant 102 takes the reset off the top four's `sorted_last`; the
    synchronized core reset lasts at least two edges, and at the first of them
    `sorted_last` loads `records_complete`, which the reset holds low. Mutant
    109 takes the reset off one tile counter, which then keeps a count from an
@@ -147,7 +153,7 @@ open:
 | Top-level testbench | tb/pasni_cvt_tb.sv (twelve runs, listed in designs/pasni_cvt.json) |
 | Constraints by mode and level | constraints/ |
 | Flow stages (ORFS synthesis, then the project's Tcl) | flow/, Makefile |
-| Project's own checks | tests/ (scan shift, four-state reset, grid, clocks and utilization, flat timing, floorplan, strict antenna deck) |
+| Project's own checks | tests/ (scan shift, four-state reset, grid, clocks and utilization, flat timing, floorplan, strict antenna deck, the proof for mutant 24) |
 | Sign-off configuration and open items | signoff/ |
 | Run table and records | runs/runs.csv, runs/*.rst |
 
