@@ -77,6 +77,7 @@ table above; logs under build/checks/.
 | Utilization, clock skew and insertion delay, each level and corner | tile passes (58.1%; skew 0.246 ns slow, 0.079 ns fast); top passes (52.2%; core clock skew 0.249 ns slow over registers, SRAM pins and the tiles' registers, 0.108 ns fast; ring clock 0.160 ns slow); on `top-leaves` it failed at 0.559 ns |
 | Flat timing across the hierarchy (top and tile netlists and parasitics, both modes, slow and fast) | passes in both modes at both corners; worst setup +0.130 ns (slow, functional, cluster_valid to cluster_ready), worst hold +0.042 ns (fast, an SRAM read enable); across the tile boundary at least +1.225 ns of setup and +0.244 ns of hold |
 | Floorplan check on the routed databases (edges, macros, keep-outs, scan chains through hold repair's delay cells) | passes on both levels (run by hand on the final databases: `LEVEL=... DATABASE=build/LEVEL/final.odb openroad -exit tests/check_floorplan.tcl`) |
+| Mutant 24 against the RTL (SymbiYosys, `make check-formal`) | proved by k-induction for `cvt_registers` (depth 8); fails on both bad inputs at an output |
 | Antenna deck without the credit for diodes that only a higher metal reaches | 0 markers in the tile and in the top (`top-skew`, and before it `top-leaves`); on a generated bad input (a gate whose diode only Metal3 reaches) it fails with 6 markers where the kit's deck passes, and it passes the same gate with the diode joined on Metal2 (`make check-antenna-bad`) |
 
 The clock and flat-timing checks read each corner's parasitics scaled as
@@ -177,5 +178,5 @@ checkout keeps it between sessions.
 
 The project needs the installed `signoff` command (version 1.6d), which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs OpenROAD, ORFS
-(`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
+(`$FLOW_HOME`), Yosys with read_slang, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout,
 Python 3 and the IHP SG13G2 kit (`$PDK_ROOT`).
