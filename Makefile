@@ -198,9 +198,13 @@ PASNI_CVT_SPEF ?=
 OPENROAD_CHECK := timeout 3600 openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: check-formal
-# the top's mutant 24 against the RTL, by k-induction, and two bad inputs that must fail
+# the top's surviving mutants 24 and 102 against the RTL, by k-induction, with bad inputs that must fail
 check-formal:
-	tests/formal/mutant24/run.sh $(CHECKS)/formal/mutant24
+	@failed=""; \
+	for mutant in mutant24 mutant102; do \
+	  tests/formal/run.sh $$mutant $(CHECKS)/formal/$$mutant || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-formal failed:$$failed"; exit 1; fi
 
 .PHONY: checks check-scan check-xprop check-grid check-clocks check-flat check-antenna check-antenna-bad signoff
 

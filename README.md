@@ -77,7 +77,7 @@ table above; logs under build/checks/.
 | Utilization, clock skew and insertion delay, each level and corner | tile passes (58.1%; skew 0.246 ns slow, 0.079 ns fast); top passes (52.2%; core clock skew 0.249 ns slow over registers, SRAM pins and the tiles' registers, 0.108 ns fast; ring clock 0.160 ns slow); on `top-leaves` it failed at 0.559 ns |
 | Flat timing across the hierarchy (top and tile netlists and parasitics, both modes, slow and fast) | passes in both modes at both corners; worst setup +0.130 ns (slow, functional, cluster_valid to cluster_ready), worst hold +0.042 ns (fast, an SRAM read enable); across the tile boundary at least +1.225 ns of setup and +0.244 ns of hold |
 | Floorplan check on the routed databases (edges, macros, keep-outs, scan chains through hold repair's delay cells) | passes on both levels (run by hand on the final databases: `LEVEL=... DATABASE=build/LEVEL/final.odb openroad -exit tests/check_floorplan.tcl`) |
-| Mutant 24 against the RTL (SymbiYosys, `make check-formal`) | proved by k-induction for `cvt_registers` (depth 8); fails on both bad inputs at an output |
+| Surviving mutants 24 and 102 against the RTL (SymbiYosys, `make check-formal`; each mutant made from the RTL as it stands by tests/formal/mutate.py) | mutant 24 proved by k-induction for `cvt_registers` (depth 8), fails on both bad inputs at an output; mutant 102 proved by k-induction for `cvt_top_four` (depth 8), fails on its bad input at an output; no reset-pulse input for mutant 102 (below) |
 | Antenna deck without the credit for diodes that only a higher metal reaches | 0 markers in the tile and in the top (`top-skew`, and before it `top-leaves`); on a generated bad input (a gate whose diode only Metal3 reaches) it fails with 6 markers where the kit's deck passes, and it passes the same gate with the diode joined on Metal2 (`make check-antenna-bad`) |
 
 The clock and flat-timing checks read each corner's parasitics scaled as
@@ -124,7 +124,16 @@ open:
    when the request synchronizer loses its reset too and when a later reset
    pulse falls between two edges. Mutant 102 takes the reset off the top four's `sorted_last`; the
    synchronized core reset lasts at least two edges, and at the first of them
-   `sorted_last` loads `records_complete`, which the reset holds low. Mutant
+   `sorted_last` loads `records_complete`, which the reset holds low.
+   `make check-formal` proves it for `cvt_top_four` by k-induction (depth 8):
+   with every core reset seen at a rising edge and a first reset of two edges,
+   all ten outputs of the original and the mutant are equal, assuming that the
+   gated data flops, which have no reset, power up equal in both copies. It
+   fails at `list_final`, as it must, when `list_final` loses its reset too
+   (that bad input holds the candidates' data at zero to keep the search short).
+   A reset pulse between two edges is not run for this mutant: on the global
+   clock its bounded search had reached step 11 after 28 minutes and was
+   stopped. Mutant
    109 takes the reset off one tile counter, which then keeps a count from an
    event cut by a core reset until the next scan clears it; that scan belongs
    to the first event after the release, whose decision the specification
