@@ -163,7 +163,7 @@ open:
 | Top-level testbench | tb/pasni_cvt_tb.sv (twelve runs, listed in designs/pasni_cvt.json) |
 | Constraints by mode and level | constraints/ |
 | Flow stages (ORFS synthesis, then the project's Tcl) | flow/, Makefile |
-| Project's own checks | tests/ (scan shift, four-state reset, grid, clocks and utilization, flat timing, floorplan, strict antenna deck, the proof for mutant 24) |
+| Project's own checks | tests/ (scan shift, four-state reset, grid, clocks and utilization, flat timing, floorplan, strict antenna deck, the proofs for mutants 24 and 102) |
 | Sign-off configuration and open items | signoff/ |
 | Run table and records | runs/runs.csv, runs/*.rst |
 
@@ -173,8 +173,8 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 (coverage holds 90% of lines and branches at each level), the tile flow
-through placement, `signoff run --early` on both levels and the floorplan
-check. From an empty clone with an empty HOME it passed in 17 min 51 s on 4
+through placement, `signoff run --early` on both levels, the floorplan
+check and the formal checks of the surviving mutants (`make check-formal`). From an empty clone with an empty HOME it passed in 17 min 51 s on 4
 threads (commit 2d4df2e). `make signoff` rebuilds both levels to GDS, runs the
 sign-off command on both and the project's own checks (`make checks`,
 including the strict antenna deck). `make drc-extra` runs the kit's extra
