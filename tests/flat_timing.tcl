@@ -80,16 +80,30 @@ read_sdc constraints/pasni_cvt.$mode.sdc
 read_parasitics
 
 # A path name that matches nothing in read_spef leaves nets without parasitics, with no error.
-# Drivers without loads (unused SRAM outputs and ports) have no net in the SPEF and are left out.
+# Drivers without loads (unused SRAM outputs and ports, the tree's dummy clock loads, whose pins
+# have no net at all) are left out. A listed driver that names neither a pin nor a net fails.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set bare 0
+set unknown 0
+set unconnected 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {![string match " *" $line] || $name eq ""} continue
   set driver [get_pins -quiet $name]
   set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
+  if {[llength $driver] == 0 && ($net eq "" || $net eq "NULL")} {
+    incr unknown
+    if {$unknown <= 5} {
+      puts "unannotated driver $name is neither a pin nor a net"
+    }
+    continue
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    incr unconnected
+    continue
+  }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads]} {
     incr bare
@@ -97,6 +111,10 @@ foreach line [split $annotation \n] {
       puts "no parasitics on the net driven by $name"
     }
   }
+}
+puts "unannotated drivers: $unconnected without a net, $bare with loads, $unknown not found"
+if {$unknown} {
+  fail "$unknown unannotated drivers name neither a pin nor a net"
 }
 if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "report_parasitic_annotation gave no count"
