@@ -19,3 +19,5 @@ top-views,2026-12-23,pasni_cvt,signoff,0.013,0.000,0.060,0,,5578318
 top-leaves,2026-12-23,pasni_cvt,signoff,0.161,0.000,0.051,0,,5578318
 tile-buf8-bench,2026-12-23,hough_tile,signoff,0.374,0.000,0.101,0,0,538639
 top-skew,2026-12-23,pasni_cvt,signoff,0.349,0.000,0.042,0,0,5578318
+clean-signoff,2026-12-23,hough_tile,signoff,0.374,0.000,0.101,0,0,538639
+clean-signoff,2026-12-23,pasni_cvt,signoff,0.349,0.000,0.042,0,0,5578318

@@ -18,7 +18,9 @@ leaves out the kit's extra DRC rules (maximum rule set, latch-up), as the
 command allows above 10,000 cells and as its release runs do; those rules run
 in a run of their own (`make drc-extra`), which takes hours on this die and
 has not ended on the top (see What is open). The project's own checks pass on
-both levels.
+both levels. `make signoff` from a clean checkout rebuilt both levels to GDS
+and passed, both sign-off runs and the own checks, with the same figures
+(`clean-signoff`, runs/clean-signoff.rst).
 
 ## RTL freeze
 
@@ -39,7 +41,8 @@ tile run is `tile-buf8` (flow of commit dc424ac, sign-off configuration with
 the power sources of commit 9861ec3; its sign-off run repeated with the
 current bench) and the top run `top-skew` (flow of this commit's clock
 balancing, runs/top-skew.rst, built on the routed `top-leaves` of
-runs/top-leaves.rst), both on the frozen RTL.
+runs/top-leaves.rst), both on the frozen RTL. Run `clean-signoff` repeated
+both from a clean checkout with `make signoff` and gave the same figures.
 
 | Target | Tile | Top |
 | --- | --- | --- |
@@ -75,7 +78,7 @@ table above; logs under build/checks/.
 | Four-state reset simulation (Icarus, no control output unknown after reset) | passes |
 | Scripted registers within one site row, tile and all four tile instances | passes: 1,716 of 1,716 at 0.00 um in the tile and in each of the four instances |
 | Utilization, clock skew and insertion delay, each level and corner | tile passes (58.1%; skew 0.246 ns slow, 0.079 ns fast); top passes (52.2%; core clock skew 0.249 ns slow over registers, SRAM pins and the tiles' registers, 0.108 ns fast; ring clock 0.160 ns slow); on `top-leaves` it failed at 0.559 ns |
-| Flat timing across the hierarchy (top and tile netlists and parasitics, both modes, slow and fast) | passes in both modes at both corners; worst setup +0.130 ns (slow, functional, cluster_valid to cluster_ready), worst hold +0.042 ns (fast, an SRAM read enable); across the tile boundary at least +1.225 ns of setup and +0.244 ns of hold |
+| Flat timing across the hierarchy (top and tile netlists and parasitics, both modes, slow and fast) | passes in both modes at both corners (967 unannotated drivers without a net, the tree's dummy clock loads, left out; none with loads); worst setup +0.130 ns (slow, functional, cluster_valid to cluster_ready), worst hold +0.042 ns (fast, an SRAM read enable); across the tile boundary at least +1.225 ns of setup and +0.244 ns of hold |
 | Floorplan check on the routed databases (edges, macros, keep-outs, scan chains through hold repair's delay cells) | passes on both levels (run by hand on the final databases: `LEVEL=... DATABASE=build/LEVEL/final.odb openroad -exit tests/check_floorplan.tcl`) |
 | Surviving mutants 24 and 102 against the RTL (SymbiYosys, `make check-formal`; each mutant made from the RTL as it stands by tests/formal/mutate.py) | mutant 24 proved by k-induction for `cvt_registers` (depth 8), fails on both bad inputs at an output; mutant 102 proved by k-induction for `cvt_top_four` (depth 8), fails on its bad input at an output; no reset-pulse input for mutant 102 (below) |
 | Antenna deck without the credit for diodes that only a higher metal reaches | 0 markers in the tile and in the top (`top-skew`, and before it `top-leaves`); on a generated bad input (a gate whose diode only Metal3 reaches) it fails with 6 markers where the kit's deck passes, and it passes the same gate with the diode joined on Metal2 (`make check-antenna-bad`) |
@@ -92,11 +95,12 @@ open:
 
 1. The kit's extra DRC rules on the top. The top's sign-off configuration
    leaves them out (signoff/pasni_cvt.decks_main.toml); `make drc-extra` runs
-   them alone. In `top-trunk` every part of them but the latch-up rules ended
-   with 0 markers (the maximum rule set after 3.6 hours); the latch-up part,
-   which the command runs flat on one thread, was stopped after 5 hours
-   without an end. Runs on `top-leaves` (from 15:25) and on `top-skew` (from
-   17:08) were still running when this README was written. The tile's
+   them alone. On the `clean-signoff` GDS (3 threads, from 20:32) the parts
+   extra1, extra2 and extra3 ended with 0 markers (in 27, 7 and 9 minutes);
+   extra0, extra4 (latch-up, which the command runs flat on one thread) and
+   extra5 were still running at 21:20. In `top-trunk` every part but the
+   latch-up rules ended with 0 markers (the maximum rule set after 3.6 hours),
+   and the latch-up part was stopped after 5 hours without an end. The tile's
    sign-off runs all extra rules and passes them.
 2. Density rules are not judged (the command's default); the layouts have no
    metal fill.
@@ -106,11 +110,7 @@ open:
    insertion delay of 2.49 ns at the slow corner, which costs clock power and
    counts against setup through the 5% derate. The tiles' own tree (0.249 ns)
    now sets the top's skew.
-4. `make signoff` has not run end to end from a clean checkout: the levels
-   were built stage by stage with the same make targets, and both sign-off
-   runs and the checks ran on the results. The top's last two ECO rounds ran
-   in a separate checkout from the routed `top-leaves` databases.
-5. Three mutants of the top survive; with `scan_mode` low, none of them
+4. Three mutants of the top survive; with `scan_mode` low, none of them
    changes a behaviour that the specification defines. Mutant 24 takes the
    reset off the ring-reset synchronizer in the bridge's core half, so the
    bridge leaves a core reset two cycles earlier; the request synchronizer,
@@ -138,17 +138,17 @@ open:
    event cut by a core reset until the next scan clears it; that scan belongs
    to the first event after the release, whose decision the specification
    leaves undefined.
-6. The kit's RC rules are nominal only; sign-off scales the one extraction by
+5. The kit's RC rules are nominal only; sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the tile's views and the checks now read the
    same scaled copies (flow/scaled_spef.tcl).
-7. The tile's power sources in its sign-off configuration are the crossings of
+6. The tile's power sources in its sign-off configuration are the crossings of
    the tile that the top's straps cross least often (u_tile0); the other three
    tiles are crossed at other x positions.
-8. The strict antenna deck sets the diode credit to zero at every level, so
+7. The strict antenna deck sets the diode credit to zero at every level, so
    its limits for gates with a diode (Ant.e, Ant.f) can never fire: a Metal2
    ratio of 25,000 with the diode on Metal2 passes it, where the kit's deck
    reports it. The kit's deck still judges those limits.
-9. The tile's GDS is streamed again whenever its database or a file of the
+8. The tile's GDS is streamed again whenever its database or a file of the
    stream rule is newer (that rule follows file dates), and the
    stream carries a date, so a rebuilt GDS differs from the one that the
    tile's sign-off report names, byte for byte, with the same layout.
@@ -174,8 +174,9 @@ The test command, which CI runs on every landing, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 (coverage holds 90% of lines and branches at each level), the tile flow
 through placement, `signoff run --early` on both levels, the floorplan
-check and the formal checks of the surviving mutants (`make check-formal`). From an empty clone with an empty HOME it passed in 17 min 51 s on 4
-threads (commit 2d4df2e). `make signoff` rebuilds both levels to GDS, runs the
+check and the formal checks of the surviving mutants (`make check-formal`).
+From an empty clone with an empty HOME it passed in 9 min 48 s on 4 threads
+(commit 8b72f3e). `make signoff` rebuilds both levels to GDS, runs the
 sign-off command on both and the project's own checks (`make checks`,
 including the strict antenna deck). `make drc-extra` runs the kit's extra
 DRC rules on the top in a sign-off run of their own, which takes hours. `make tile-power-sources` rewrites the
