@@ -1,7 +1,3 @@
-`ifndef RESET_EDGES
-`define RESET_EDGES 2
-`endif
-
 module cvt_top_four_miter (
   input logic            clk,
   input logic            rst_n,
@@ -74,17 +70,7 @@ module cvt_top_four_miter (
     .list_phi_minus   (mutant_out.list_phi_minus)
   );
 
-  // cycle count up to the end of the first reset
-  logic [2:0] cycle = 3'd0;
-  logic       reset_done;
-
-  always_ff @(posedge clk) begin
-    if (!reset_done) begin
-      cycle <= cycle + 3'd1;
-    end
-  end
-
-  assign reset_done = cycle >= 3'(`RESET_EDGES);
+`include "first_reset.svh"
 
   // a core reset after the first one
   logic reset_again = 1'b0;
@@ -92,13 +78,6 @@ module cvt_top_four_miter (
   always_ff @(posedge clk) begin
     if (reset_done && !rst_n) begin
       reset_again <= 1'b1;
-    end
-  end
-
-  // first reset
-  always_comb begin
-    if (!reset_done) begin
-      assume (!rst_n);
     end
   end
 

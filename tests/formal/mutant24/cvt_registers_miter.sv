@@ -1,7 +1,3 @@
-`ifndef RESET_EDGES
-`define RESET_EDGES 2
-`endif
-
 module cvt_registers_miter (
   input logic        clk,
   input logic        rst_n,
@@ -103,17 +99,7 @@ module cvt_registers_miter (
     .status_cluster_dropped   (status_cluster_dropped)
   );
 
-  // cycle count up to the end of the first reset
-  logic [2:0] cycle = 3'd0;
-  logic       reset_done;
-
-  always_ff @(posedge clk) begin
-    if (!reset_done) begin
-      cycle <= cycle + 3'd1;
-    end
-  end
-
-  assign reset_done = cycle >= 3'(`RESET_EDGES);
+`include "first_reset.svh"
 
   // rising edges with rst_n high since the last reset edge
   logic [1:0] edges_since_reset = 2'd0;
@@ -123,13 +109,6 @@ module cvt_registers_miter (
       edges_since_reset <= 2'd0;
     end else if (edges_since_reset != 2'd2) begin
       edges_since_reset <= edges_since_reset + 2'd1;
-    end
-  end
-
-  // first reset
-  always_comb begin
-    if (!reset_done) begin
-      assume (!rst_n);
     end
   end
 
