@@ -26,8 +26,10 @@ pasni_cvt_last := 18_skew2
 eco_sources := flow/scaled_spef.tcl
 eco2_sources := flow/eco.tcl flow/scaled_spef.tcl
 eco3_sources := flow/eco.tcl flow/scaled_spef.tcl
-skew_sources := flow/eco.tcl flow/scaled_spef.tcl
-skew2_sources := flow/skew.tcl flow/pasni_cvt/skew.tcl flow/eco.tcl flow/scaled_spef.tcl
+skew_sources := flow/eco.tcl flow/scaled_spef.tcl flow/clock_tree_paths.tcl
+skew2_sources := flow/skew.tcl flow/pasni_cvt/skew.tcl flow/eco.tcl flow/scaled_spef.tcl flow/clock_tree_paths.tcl
+# level-specific: LEVEL_STAGE_sources
+pasni_cvt_cts_sources := flow/clock_tree_paths.tcl
 product = $(if $(filter synth,$(2)),build/$(1)/synth.v,build/$(1)/$(2).odb)
 TILE_VIEWS := build/hough_tile/views/hough_tile.lef $(foreach corner,slow typ fast,build/hough_tile/views/hough_tile_$(corner).lib)
 
@@ -68,7 +70,7 @@ endef
 define stage
 build/$(1)/stamps/$(2).sha: $(3) $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS)) FORCE
 	@flow/stamp.sh $$@ $(3) flow/common.tcl flow/stamp.sh flow/run_stage.sh flow/$(word 2,$(subst _, ,$(2))).tcl \
-	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(word 2,$(subst _, ,$(2))).tcl) $($(word 2,$(subst _, ,$(2)))_sources) constraints/$(1).func.sdc $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS))
+	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(word 2,$(subst _, ,$(2))).tcl) $($(word 2,$(subst _, ,$(2)))_sources) $($(1)_$(word 2,$(subst _, ,$(2)))_sources) constraints/$(1).func.sdc $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sha
 	flow/run_stage.sh $(1) $(word 2,$(subst _, ,$(2)))

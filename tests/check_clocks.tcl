@@ -121,18 +121,11 @@ if {$spef ne ""} {
 }
 
 # A tile's registers lie behind its clock pin by the clock tree path of its Liberty view.
+source flow/clock_tree_paths.tcl
 proc tile_tree {block} {
-  set file [open build/$block/views/${block}_$::corner.lib]
-  set text [read $file]
-  close $file
-  set paths {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*.\s*values\("([-0-9.eE]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      fail "build/$block/views/${block}_$::corner.lib has no ${side}_clock_tree_path"
-      set value 0.0
-    }
-    lappend paths $value
+  if {[catch {clock_tree_paths build/$block/views/${block}_$::corner.lib} paths]} {
+    fail $paths
+    return {0.0 0.0}
   }
   return $paths
 }

@@ -256,18 +256,9 @@ proc clock_groups {} {
 }
 
 # mean of the tile's early and late clock tree paths in its slow Liberty view
+source flow/clock_tree_paths.tcl
 proc tile_tree_ns {} {
-  set file [open build/hough_tile/views/hough_tile_slow.lib]
-  set text [read $file]
-  close $file
-  set paths {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*.\s*values\("([-0-9.eE]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "the tile's slow view has no ${side}_clock_tree_path"
-    }
-    lappend paths $value
-  }
+  set paths [clock_tree_paths build/hough_tile/views/hough_tile_slow.lib]
   puts "tile clock tree paths at the slow corner: $paths ns"
   return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }

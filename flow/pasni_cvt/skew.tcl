@@ -19,19 +19,9 @@ set skew_half_window 0.13
 set skew_most_delays 4
 
 # early and late clock tree paths of the tile's slow view, in ns
+source flow/clock_tree_paths.tcl
 proc tile_tree_paths {} {
-  set file [open build/hough_tile/views/hough_tile_slow.lib]
-  set text [read $file]
-  close $file
-  set paths {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*.\s*values\("([-0-9.eE]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "the tile's slow view has no ${side}_clock_tree_path"
-    }
-    lappend paths $value
-  }
-  return $paths
+  return [clock_tree_paths build/hough_tile/views/hough_tile_slow.lib]
 }
 
 proc net_driver {net} {
