@@ -108,8 +108,10 @@ open:
    balancing, 18 added and 6 taken out by the ECO's), among 1,194 clock
    buffers and delays in all, and a mean register
    insertion delay of 2.49 ns at the slow corner, which costs clock power and
-   counts against setup through the 5% derate. The tiles' own tree (0.249 ns)
-   now sets the top's skew.
+   counts against setup through the 5% derate. Sign-off's power check puts
+   the top's clock network at 9.19 mW of the 69.59 mW (typical corner, the
+   workload; run `clean-signoff`, where the SRAMs and the tiles take 54.0 mW).
+   The tiles' own tree (0.249 ns) now sets the top's skew.
 4. Three mutants of the top survive; with `scan_mode` low, none of them
    changes a behaviour that the specification defines. Mutant 24 takes the
    reset off the ring-reset synchronizer in the bridge's core half, so the
