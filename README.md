@@ -95,13 +95,13 @@ open:
 
 1. The kit's extra DRC rules on the top. The top's sign-off configuration
    leaves them out (signoff/pasni_cvt.decks_main.toml); `make drc-extra` runs
-   them alone. On the `clean-signoff` GDS (3 threads, from 20:32) the parts
-   extra1, extra2 and extra3 ended with 0 markers (in 27, 7 and 9 minutes);
-   extra0, extra4 (latch-up, which the command runs flat on one thread) and
-   extra5 were still running at 21:20. In `top-trunk` every part but the
-   latch-up rules ended with 0 markers (the maximum rule set after 3.6 hours),
-   and the latch-up part was stopped after 5 hours without an end. The tile's
-   sign-off runs all extra rules and passes them.
+   them alone. On the `clean-signoff` GDS (3 threads, from 20:32) every part
+   but the latch-up rules ended with 0 markers: the front-end, back-end and
+   well rules and the extra parts extra0 (the maximum rule set, 78 minutes),
+   extra1, extra2, extra3 and extra5. The latch-up part (extra4, which the
+   command runs flat on one thread) was still running at 22:00; in `top-trunk`
+   it was stopped after 5 hours without an end. The tile's sign-off runs all
+   extra rules and passes them.
 2. Density rules are not judged (the command's default); the layouts have no
    metal fill.
 3. The top's clock tree holds 501 delay buffers (489 from the tree stage's
@@ -177,8 +177,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 (coverage holds 90% of lines and branches at each level), the tile flow
 through placement, `signoff run --early` on both levels, the floorplan
 check and the formal checks of the surviving mutants (`make check-formal`).
-From an empty clone with an empty HOME it passed in 9 min 48 s on 4 threads
-(commit 8b72f3e). `make signoff` rebuilds both levels to GDS, runs the
+From an empty clone with an empty HOME it passed in 11 min 14 s on 4 threads
+(commit 56a0a76). `make signoff` rebuilds both levels to GDS, runs the
 sign-off command on both and the project's own checks (`make checks`,
 including the strict antenna deck). `make drc-extra` runs the kit's extra
 DRC rules on the top in a sign-off run of their own, which takes hours. `make tile-power-sources` rewrites the
