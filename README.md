@@ -16,8 +16,9 @@ command ends SIGNOFF PASS on the tile (`tile-buf8`) and on the top
 (`top-skew`), each run recorded in runs/signoff.csv. The top's configuration
 leaves out the kit's extra DRC rules (maximum rule set, latch-up), as the
 command allows above 10,000 cells and as its release runs do; those rules run
-in a run of their own (`make drc-extra`), which takes hours on this die and
-has not ended on the top (see What is open). The project's own checks pass on
+in a run of their own (`make drc-extra`), in which every part but the
+latch-up rules ended with 0 markers on the top; the latch-up part has not
+ended (see What is open). The project's own checks pass on
 both levels. `make signoff` from a clean checkout rebuilt both levels to GDS
 and passed, both sign-off runs and the own checks, with the same figures
 (`clean-signoff`, runs/clean-signoff.rst).
@@ -56,7 +57,7 @@ both from a clean checkout with `make signoff` and gave the same figures.
 | Links west, decisions east, ring and scan south | all tile pins north (floorplan check) | floorplan check passes on the routed top |
 | Routing layers: tile Metal1-4, grid Metal5; top Metal1-5, grid Metal5, TopMetal1-2 | routing check passes | routing check passes, 0 router violations |
 | Static IR drop, 2.0% tile share, 1.0% top share | 0.071%, fed at the points where the top's straps cross the tile | IR check passes (own drop of the top 0.12% and 0.19%, one per rail, from the IR logs) |
-| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS passes | LVS passes (13 of 13); DRC passes with the kit's main rules (front end, back end, wells); extra rules not finished (see What is open); density not checked |
+| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS passes | LVS passes (13 of 13); DRC passes with the kit's main rules (front end, back end, wells); extra rules: 0 markers in every part but latch-up, which has not ended (see What is open); density not checked |
 | Clock: tile insertion and skew (slow corner) | 1.46 ns mean, 0.246 ns skew (`make check-clocks`) | registers 2.357 to 2.593 ns, mean 2.487 ns; SRAM pins 2.380 to 2.434 ns; tiles' registers 2.348 to 2.597 ns; skew 0.249 ns (`make check-clocks`); sign-off clock checks pass |
 | 192-hit events in 200 cycles | `bench_event_cycles` 200 (bench run `test=workload`) | same bench |
 | Latency at most 90 cycles | `bench_latency_cycles` 76 | same bench |
