@@ -125,22 +125,21 @@ open:
    are equal after a first reset of two edges. It assumes that the flops
    without a reset power up equal in both copies, and it fails, as it must,
    when the request synchronizer loses its reset too and when a later reset
-   pulse falls between two edges. Mutant 102 takes the reset off the top four's `sorted_last`; the
-   synchronized core reset lasts at least two edges, and at the first of them
-   `sorted_last` loads `records_complete`, which the reset holds low.
-   `make check-formal` proves it for `cvt_top_four` by k-induction (depth 8):
-   with every core reset seen at a rising edge and a first reset of two edges,
-   all ten outputs of the original and the mutant are equal, assuming that the
-   gated data flops, which have no reset, power up equal in both copies. It
-   fails at `list_final`, as it must, when `list_final` loses its reset too
-   (that bad input holds the candidates' data at zero to keep the search short).
-   A reset pulse between two edges is not run for this mutant: on the global
-   clock its bounded search had reached step 11 after 28 minutes and was
-   stopped. Mutant
-   109 takes the reset off one tile counter, which then keeps a count from an
-   event cut by a core reset until the next scan clears it; that scan belongs
-   to the first event after the release, whose decision the specification
-   leaves undefined.
+   pulse falls between two edges. Mutant 102 takes the reset off the top
+   four's `sorted_last`; the synchronized core reset lasts at least two edges,
+   and at the first of them `sorted_last` loads `records_complete`, which the
+   reset holds low. `make check-formal` proves it for `cvt_top_four` by
+   k-induction (depth 8): with every core reset seen at a rising edge and a
+   first reset of two edges, all ten outputs of the original and the mutant
+   are equal, assuming that the gated data flops, which have no reset, power
+   up equal in both copies. It fails at `list_final`, as it must, when
+   `list_final` loses its reset too (that bad input holds the candidates' data
+   at zero to keep the search short). A reset pulse between two edges is not
+   run for this mutant: on the global clock its bounded search had reached
+   step 11 after 28 minutes and was stopped. Mutant 109 takes the reset off
+   one tile counter, which then keeps a count from an event cut by a core
+   reset until the next scan clears it; that scan belongs to the first event
+   after the release, whose decision the specification leaves undefined.
 5. The kit's RC rules are nominal only; sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the tile's views and the checks now read the
    same scaled copies (flow/scaled_spef.tcl).
