@@ -100,5 +100,31 @@ Later on the same layouts
   without a net (967 a run, the tree's dummy clock loads) and fails on a name
   that is neither a pin nor a net; on these layouts it passes with the paths
   above.
-- ``make drc-extra`` (the kit's extra DRC rules on the top) started at 20:28
-  on this GDS in a run of its own; see the README for where it stands.
+- ``make drc-extra`` (``signoff run signoff/pasni_cvt.toml -D decks=extra
+  --only drc -j 3``), started at 20:28 on this GDS, ran the kit's main and
+  extra DRC rules on the top and ended at 23:10::
+
+     PASS  drc          3 of 3 items passed, 9561 s
+             note: black boxes, not checked inside: hough_tile (passed in build/signoff/hough_tile/report.json)
+             note: density was not checked
+     SIGNOFF PARTIAL pasni_cvt (not signed off): 1 passed; not run: lock, design, ... (every other check)
+
+  Each part of the deck, from its log (markers in its report):
+
+  ======  =======  =======
+  Part    Markers  Minutes
+  ======  =======  =======
+  front   0        5
+  back    0        4
+  wells   0        10
+  extra0  0        78
+  extra1  0        27
+  extra2  0        7
+  extra3  0        9
+  extra4  0        156
+  extra5  0        4
+  ======  =======  =======
+
+  extra4 holds the latch-up rules (LU.c and LU.c1, 0 errors each), run flat
+  on one thread; on ``top-trunk`` it had been stopped after 5 hours without
+  an end.

@@ -16,12 +16,12 @@ command ends SIGNOFF PASS on the tile (`tile-buf8`) and on the top
 (`top-skew`), each run recorded in runs/signoff.csv. The top's configuration
 leaves out the kit's extra DRC rules (maximum rule set, latch-up), as the
 command allows above 10,000 cells and as its release runs do; those rules run
-in a run of their own (`make drc-extra`), in which every part but the
-latch-up rules ended with 0 markers on the top; the latch-up part has not
-ended (see What is open). The project's own checks pass on
-both levels. `make signoff` from a clean checkout rebuilt both levels to GDS
-and passed, both sign-off runs and the own checks, with the same figures
-(`clean-signoff`, runs/clean-signoff.rst).
+in a run of their own (`make drc-extra`), which passed on the top's
+`clean-signoff` GDS with 0 markers in every part, the latch-up rules included,
+after 2 hours 39 minutes (runs/clean-signoff.rst). The project's own checks
+pass on both levels. `make signoff` from a clean checkout rebuilt both levels
+to GDS and passed, both sign-off runs and the own checks, with the same
+figures (`clean-signoff`, runs/clean-signoff.rst).
 
 ## RTL freeze
 
@@ -57,7 +57,7 @@ both from a clean checkout with `make signoff` and gave the same figures.
 | Links west, decisions east, ring and scan south | all tile pins north (floorplan check) | floorplan check passes on the routed top |
 | Routing layers: tile Metal1-4, grid Metal5; top Metal1-5, grid Metal5, TopMetal1-2 | routing check passes | routing check passes, 0 router violations |
 | Static IR drop, 2.0% tile share, 1.0% top share | 0.071%, fed at the points where the top's straps cross the tile | IR check passes (own drop of the top 0.12% and 0.19%, one per rail, from the IR logs) |
-| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS passes | LVS passes (13 of 13); DRC passes with the kit's main rules (front end, back end, wells); extra rules: 0 markers in every part but latch-up, which has not ended (see What is open); density not checked |
+| DRC and LVS (IHP decks, no waiver) | 0 DRC markers, LVS passes | LVS passes (13 of 13); DRC passes with the kit's main rules (front end, back end, wells) in the sign-off run, and with the extra rules too (maximum rule set, latch-up) in `make drc-extra` on the same GDS, 0 markers; density not checked |
 | Clock: tile insertion and skew (slow corner) | 1.46 ns mean, 0.246 ns skew (`make check-clocks`) | registers 2.357 to 2.593 ns, mean 2.487 ns; SRAM pins 2.380 to 2.434 ns; tiles' registers 2.348 to 2.597 ns; skew 0.249 ns (`make check-clocks`); sign-off clock checks pass |
 | 192-hit events in 200 cycles | `bench_event_cycles` 200 (bench run `test=workload`) | same bench |
 | Latency at most 90 cycles | `bench_latency_cycles` 76 | same bench |
@@ -94,18 +94,9 @@ by 0.163 ns.
 No miss of the sign-off command is open in signoff/pending. These items stay
 open:
 
-1. The kit's extra DRC rules on the top. The top's sign-off configuration
-   leaves them out (signoff/pasni_cvt.decks_main.toml); `make drc-extra` runs
-   them alone. On the `clean-signoff` GDS (3 threads, from 20:32) every part
-   but the latch-up rules ended with 0 markers: the front-end, back-end and
-   well rules and the extra parts extra0 (the maximum rule set, 78 minutes),
-   extra1, extra2, extra3 and extra5. The latch-up part (extra4, which the
-   command runs flat on one thread) was still running at 22:00; in `top-trunk`
-   it was stopped after 5 hours without an end. The tile's sign-off runs all
-   extra rules and passes them.
-2. Density rules are not judged (the command's default); the layouts have no
+1. Density rules are not judged (the command's default); the layouts have no
    metal fill.
-3. The top's clock tree holds 501 delay buffers (489 from the tree stage's
+2. The top's clock tree holds 501 delay buffers (489 from the tree stage's
    balancing, 18 added and 6 taken out by the ECO's), among 1,194 clock
    buffers and delays in all, and a mean register
    insertion delay of 2.49 ns at the slow corner, which costs clock power and
@@ -113,7 +104,7 @@ open:
    the top's clock network at 9.19 mW of the 69.59 mW (typical corner, the
    workload; run `clean-signoff`, where the SRAMs and the tiles take 54.0 mW).
    The tiles' own tree (0.249 ns) now sets the top's skew.
-4. Three mutants of the top survive; with `scan_mode` low, none of them
+3. Three mutants of the top survive; with `scan_mode` low, none of them
    changes a behaviour that the specification defines. Mutant 24 takes the
    reset off the ring-reset synchronizer in the bridge's core half, so the
    bridge leaves a core reset two cycles earlier; the request synchronizer,
@@ -140,17 +131,17 @@ open:
    one tile counter, which then keeps a count from an event cut by a core
    reset until the next scan clears it; that scan belongs to the first event
    after the release, whose decision the specification leaves undefined.
-5. The kit's RC rules are nominal only; sign-off scales the one extraction by
+4. The kit's RC rules are nominal only; sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the tile's views and the checks now read the
    same scaled copies (flow/scaled_spef.tcl).
-6. The tile's power sources in its sign-off configuration are the crossings of
+5. The tile's power sources in its sign-off configuration are the crossings of
    the tile that the top's straps cross least often (u_tile0); the other three
    tiles are crossed at other x positions.
-7. The strict antenna deck sets the diode credit to zero at every level, so
+6. The strict antenna deck sets the diode credit to zero at every level, so
    its limits for gates with a diode (Ant.e, Ant.f) can never fire: a Metal2
    ratio of 25,000 with the diode on Metal2 passes it, where the kit's deck
    reports it. The kit's deck still judges those limits.
-8. The tile's GDS is streamed again whenever its database or a file of the
+7. The tile's GDS is streamed again whenever its database or a file of the
    stream rule is newer (that rule follows file dates), and the
    stream carries a date, so a rebuilt GDS differs from the one that the
    tile's sign-off report names, byte for byte, with the same layout.
