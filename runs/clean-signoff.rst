@@ -37,8 +37,8 @@ The routed figures equal those of the recorded runs to the digits printed::
 
 The earlier build folder no longer existed, so the files themselves were not
 compared with those of ``tile-buf8`` and ``top-skew``; a clean rebuild of the
-previous session had given identical databases stage by stage up to the
-top's detailed routing.
+rebuild earlier the same day had given identical databases stage by stage
+up to the top's detailed routing.
 
 Sign-off
 --------
