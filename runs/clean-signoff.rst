@@ -36,7 +36,7 @@ The routed figures equal those of the recorded runs to the digits printed::
    pasni_cvt final:  setup_wns_slow_ns 0.349 hold_wns_slow_ns 0.156 hold_wns_fast_ns 0.042 cell_area_um2 338832 core_area_um2 5467789
 
 The earlier build folder no longer existed, so the files themselves were not
-compared with those of ``tile-buf8`` and ``top-skew``; a clean rebuild of the
+compared with those of ``tile-buf8`` and ``top-skew``; a clean
 rebuild earlier the same day had given identical databases stage by stage
 up to the top's detailed routing.
 
