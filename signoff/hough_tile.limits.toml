@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at 58% utilization from the netlist of the RTL freeze: 733.92 um square, 538,639 um2
+[[goal]]
+figure = "die_area_um2"
+max = 540000

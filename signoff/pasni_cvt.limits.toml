@@ -77,3 +77,9 @@ max = 200
 [[goal]]
 figure = "bench_latency_cycles"  # largest latency from the later end-of-event marker, over all events
 max = 90
+
+# outline at 52% utilization, tiles and SRAMs included, from the netlist of the RTL freeze:
+# 3330.17 x 1675.09 um, 5,578,318 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5590000
