@@ -113,7 +113,12 @@ $(1)-final: build/$(1)/final.odb
 .PHONY: $(1)-final
 
 # The technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias.
-build/$(1)/final.gds: build/$(1)/final.odb $($(1)_gds) $($(1)_lefs)
+# The stream's dates are cleared, so that a database streams to the same bytes every time.
+build/$(1)/stamps/gds.sha: build/$(1)/final.odb $($(1)_gds) $($(1)_lefs) FORCE
+	@flow/stamp.sh $$@ build/$(1)/final.def $($(1)_gds) $($(1)_lefs) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py flow/gds_dates.py
+
+build/$(1)/final.gds: build/$(1)/stamps/gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output build/$(1)/klayout.lyt --lef-files $(abspath $($(1)_lefs)) --reference-dir build/$(1) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -122,6 +127,8 @@ build/$(1)/final.gds: build/$(1)/final.odb $($(1)_gds) $($(1)_lefs)
 	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/stream.log 2>&1 || { tail -n 20 build/$(1)/logs/stream.log; rm -f $$@; exit 1; }
 	@grep -E "ERROR|WARN" build/$(1)/logs/stream.log | head -n 20 || true
+	python3 flow/gds_dates.py $$@ || { rm -f $$@; exit 1; }
+	sha256sum $$@
 
 $(1)-gds: build/$(1)/final.gds
 .PHONY: $(1)-gds
@@ -139,18 +146,38 @@ clean-$(1):
 .PHONY: $(1)-timing
 endef
 
-# the routed tile's views for the top, one corner a session
-build/hough_tile/views/hough_tile_%.lib: build/hough_tile/final.odb flow/views.tcl flow/scaled_spef.tcl
-	CORNER=$* flow/run_stage.sh hough_tile views
-	mv build/hough_tile/logs/views.log build/hough_tile/logs/views_$*.log
+# A level's views, one corner a session. The slow session also writes the abstract with its
+# antenna areas, the netlist and the constraints. The top's views read the tile's.
+define views
+build/$(1)/stamps/views_$(2).sha: build/$(1)/final.odb $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS)) FORCE
+	@flow/stamp.sh $$@ build/$(1)/final.odb build/$(1)/final.spef flow/common.tcl flow/stamp.sh flow/run_stage.sh \
+	  flow/views.tcl flow/scaled_spef.tcl flow/antenna_lef.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
+	  $(if $(filter pasni_cvt,$(1)),$(TILE_VIEWS))
+
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/stamps/views_$(2).sha
+	CORNER=$(2) flow/run_stage.sh $(1) views
+	mv build/$(1)/logs/views.log build/$(1)/logs/views_$(2).log
+endef
+
+$(foreach level,hough_tile pasni_cvt,$(foreach corner,slow typ fast,$(eval $(call views,$(level),$(corner)))))
 
 build/hough_tile/views/hough_tile.lef: build/hough_tile/views/hough_tile_slow.lib
+build/pasni_cvt/views/pasni_cvt.lef: build/pasni_cvt/views/pasni_cvt_slow.lib
+TOP_VIEWS := build/pasni_cvt/views/pasni_cvt.lef $(foreach corner,slow typ fast,build/pasni_cvt/views/pasni_cvt_$(corner).lib)
 
 hough_tile-views: $(TILE_VIEWS)
-.PHONY: hough_tile-views
+pasni_cvt-views: $(TOP_VIEWS)
+.PHONY: hough_tile-views pasni_cvt-views
 
 $(eval $(call level,hough_tile))
 $(eval $(call level,pasni_cvt))
+
+# Hand-off: each level's layout, abstract, timing views, netlist, extraction and constraints,
+# with a manifest of their checksums and of the database and commit that they came from
+HANDOFF_FILES := $(foreach level,hough_tile pasni_cvt,build/$(level)/final.gds) $(TILE_VIEWS) $(TOP_VIEWS)
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	python3 flow/handoff.py --out build/handoff hough_tile pasni_cvt
 
 build/%/placed.odb: build/%/9_placed.odb ;
 
@@ -210,13 +237,30 @@ check-formal:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-formal failed:$$failed"; exit 1; fi
 
-.PHONY: checks check-scan check-xprop check-grid check-clocks check-flat check-antenna check-antenna-bad signoff
+.PHONY: checks check-floorplan check-gds check-scan check-xprop check-grid check-clocks check-flat check-antenna check-antenna-bad signoff
 
 # The checks build nothing: a database that is missing fails them.
 $(CHECKS)/%.v: FORCE
 	@test -f build/$*.odb || { echo "missing build/$*.odb"; exit 1; }
 	mkdir -p $(@D)
 	DATABASE=build/$*.odb NETLIST=$@ $(OPENROAD_CHECK) tests/scan/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# the floorplan and scan targets and the flow's settings, on each level's database
+check-floorplan:
+	@failed=""; \
+	for level in hough_tile pasni_cvt; do \
+	  database=$$([ $$level = hough_tile ] && echo $(HOUGH_TILE_DB) || echo $(PASNI_CVT_DB)); \
+	  mkdir -p $(CHECKS)/floorplan; \
+	  LEVEL=$$level DATABASE=$$database $(OPENROAD_CHECK) tests/check_floorplan.tcl > $(CHECKS)/floorplan/$$level.log 2>&1 \
+	    || { cat $(CHECKS)/floorplan/$$level.log; failed="$$failed $$level"; }; \
+	  echo "$$level ($$database): $$(tail -n 1 $(CHECKS)/floorplan/$$level.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-floorplan failed:$$failed"; exit 1; fi
+
+# the tile GDS in the top's stream is the one that the tile's sign-off report names
+check-gds:
+	python3 tests/check_gds_inputs.py build/pasni_cvt/stamps/gds.sha build/signoff/hough_tile/report.json \
+	  build/signoff/pasni_cvt/report.json
 
 check-scan: $(HOUGH_TILE_NETLIST) $(PASNI_CVT_NETLIST)
 	python3 tests/scan/run_scan.py --level hough_tile --netlist $(HOUGH_TILE_NETLIST) \
@@ -269,7 +313,7 @@ check-antenna-bad:
 
 checks:
 	@failed=""; \
-	for check in scan xprop grid clocks flat antenna antenna-bad formal; do \
+	for check in floorplan gds scan xprop grid clocks flat antenna antenna-bad formal; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -282,11 +326,13 @@ ROUTED_FILES := HOUGH_TILE_DB=build/hough_tile/final.odb PASNI_CVT_DB=build/pasn
   HOUGH_TILE_SPEF=build/hough_tile/final.spef PASNI_CVT_SPEF=build/pasni_cvt/final.spef
 
 # The sub-make stands on a line of its own, because make -n runs such a line.
-signoff: all
+# A release passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+signoff: all handoff
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.failed
-	signoff run signoff/hough_tile.toml -j $(THREADS) || echo hough_tile >> $(CHECKS)/signoff.failed
-	signoff run signoff/pasni_cvt.toml -j $(THREADS) || echo pasni_cvt >> $(CHECKS)/signoff.failed
+	signoff run signoff/hough_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo hough_tile >> $(CHECKS)/signoff.failed
+	signoff run signoff/pasni_cvt.toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo pasni_cvt >> $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory checks $(ROUTED_FILES) || echo checks >> $(CHECKS)/signoff.failed
 	@if [ -s $(CHECKS)/signoff.failed ]; then echo "signoff failed:" $$(cat $(CHECKS)/signoff.failed); exit 1; fi
 	@echo "signoff passed"

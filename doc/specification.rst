@@ -482,6 +482,31 @@ registers of one leaf) by whole delay buffers into a window of 0.26 ns around
 the tiles' registers, on the extracted parasitics; the tiles' own tree spreads
 0.25 ns and sets the top's skew.
 
+Antenna areas of the abstracts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A diode (sg13g2_antennanp) is placed beside every input pin of each level
+except the clock pins before global routing, because the wires outside a level
+reach the gates behind its pins. The abstract that the views stage writes for
+each level gives two figures on every signal pin, clock pins included, taken
+from the routed database:
+
+- ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the
+  pin's net inside the level.
+- ``ANTENNADIFFAREA`` is the sum of the diffusion areas of the drivers and
+  diodes on that net.
+
+Each cell's figure is the largest that its LEF gives for the pin: the kit's
+standard-cell LEF, the SRAM LEFs, and at the top the tile's own abstract.
+Neither figure names a layer, so a router and an antenna check count them from
+the pin's layer up. The script is flow/antenna_lef.tcl, and it stops on a
+signal pin that reaches no gate, driver or diode.
+
+The top still places a diode beside each gate that a tile output drives. The
+tile's driver joins such a net only at the tile's pin, on Metal2, so the lower
+pieces of a top-level route to the gate are protected by the diode beside the
+gate alone.
+
 Size
 ----
 

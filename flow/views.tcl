@@ -3,10 +3,15 @@ source flow/scaled_spef.tcl
 
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
 set corner $::env(CORNER)
-set suffix(slow) slow_1p08V_125C
-set suffix(typ) typ_1p20V_25C
-set suffix(fast) fast_1p32V_m40C
+array set suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set memory_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 read_liberty $platform/lib/sg13g2_stdcell_$suffix($corner).lib
+foreach sram $srams {
+  read_liberty $sram_dir/lib/${sram}_$memory_suffix($corner).lib
+}
+foreach block $blocks {
+  read_liberty build/$block/views/${block}_$corner.lib
+}
 read_db $build/final.odb
 # the extraction scaled to the corner as the sign-off command reads it: read nominal, the slow
 # view's clock-to-output was 40 ps early and the fast view's 17 ps late
@@ -32,6 +37,15 @@ source $platform/setRC.tcl
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
+  source flow/antenna_lef.tcl
+  set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+  foreach sram $srams {
+    lappend cell_lefs $sram_dir/lef/$sram.lef
+  }
+  foreach block $blocks {
+    lappend cell_lefs build/$block/views/$block.lef
+  }
+  annotate_abstract $build/views/$top.lef $cell_lefs
   write_verilog -remove_cells $fill_cells $build/views/$top.v
   write_sdc $build/views/$top.sdc
 }
