@@ -91,7 +91,7 @@ build/$(1)/stamps/timing.passed: build/$(1)/stamps/timing.sha
 	touch $$@
 
 build/$(1)/placed.png: build/$(1)/9_placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen flow/run_stage.sh $(1) picture
+	QT_QPA_PLATFORM=offscreen flow/run_stage.sh $(1) picture -gui
 	mkdir -p runs/pictures
 	cp build/$(1)/placed_small.png runs/pictures/$(1)_placed.png
 
@@ -134,12 +134,19 @@ $(1)-gds: build/$(1)/final.gds
 .PHONY: $(1)-gds
 
 build/$(1)/routed.png: build/$(1)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=routed flow/run_stage.sh $(1) picture
+	QT_QPA_PLATFORM=offscreen PICTURE=routed flow/run_stage.sh $(1) picture -gui
 	mkdir -p runs/pictures
 	cp build/$(1)/routed_small.png runs/pictures/$(1)_routed.png
 
 $(1)-routed-picture: build/$(1)/routed.png
 .PHONY: $(1)-routed-picture
+
+# the routed level with its blocks told apart by colour, for review
+$(1)-review-picture: build/$(1)/final.odb flow/review_pictures.tcl
+	mkdir -p build/review runs/pictures
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/review_pictures.tcl \
+	  > build/review/$(1)_review.log 2>&1 || { tail -n 20 build/review/$(1)_review.log; exit 1; }
+.PHONY: $(1)-review-picture
 
 clean-$(1):
 	rm -rf build/$(1)/stamps build/$(1)/*.odb build/$(1)/orfs
@@ -171,6 +178,25 @@ pasni_cvt-views: $(TOP_VIEWS)
 
 $(eval $(call level,hough_tile))
 $(eval $(call level,pasni_cvt))
+
+# the top's routing congestion at global route
+.PHONY: pasni_cvt-congestion-picture
+pasni_cvt-congestion-picture: build/pasni_cvt/11_groute.odb flow/review_pictures.tcl
+	mkdir -p build/review runs/pictures
+	QT_QPA_PLATFORM=offscreen LEVEL=pasni_cvt PICTURE=congestion openroad -gui -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/review_pictures.tcl > build/review/pasni_cvt_congestion.log 2>&1 || { tail -n 20 build/review/pasni_cvt_congestion.log; exit 1; }
+
+# Worst paths of the last sign-off runs, as tables for runs/. The top's setup paths are timed
+# again from the run's inputs, because its setup.rpt holds only five paths of each path group.
+.PHONY: worst-paths
+WORST_PATHS_FLAGS ?=
+worst-paths:
+	mkdir -p build/review
+	LEVEL=pasni_cvt SIGNOFF=build/signoff/pasni_cvt CORNER=slow_1p08V_125C MODE=func COUNT=10 OUT=build/review/pasni_cvt_setup_paths.rpt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/path_report.tcl > build/review/pasni_cvt_setup_paths.log 2>&1 \
+	  || { tail -n 20 build/review/pasni_cvt_setup_paths.log; exit 1; }
+	python3 flow/worst_paths.py --top-setup-report build/review/pasni_cvt_setup_paths.rpt $(WORST_PATHS_FLAGS) \
+	  build/signoff/pasni_cvt build/signoff/hough_tile
 
 # Hand-off: each level's layout, abstract, timing views, netlist, extraction and constraints,
 # with a manifest of their checksums and of the database and commit that they came from
