@@ -1,0 +1,528 @@
+Pasni-CVT integration notes
+===========================
+
+Pasni-CVT is the cosmic-ray veto of the global trigger. The chip places it as
+one hardened macro, ``pasni_cvt``, built for IHP SG13G2 at 133 MHz. The macro
+holds four instances of the hardened Hough tile (``hough_tile``) in a 2 by 2
+block in its middle, five SRAMs and the top's own logic. It takes hits on two
+links and clusters on a third from the west, sends its decisions east, and is
+configured through a byte-wide register ring on the south edge. Both levels
+are signed off (SIGNOFF PASS) in the sign-off run ``clean-signoff``, which
+rebuilt them from a clean checkout of commit c19275f (runs/clean-signoff.rst).
+
+Figures below come from that run's reports, or were measured on its routed
+databases in build/ and are marked "measured on the clean-signoff databases".
+Ports, registers and link protocols are given in the interface document, and
+the arithmetic, floorplan and clocking in the specification.
+
+Outline
+-------
+
+Both outlines follow from the frozen netlists by the floorplan stage's own
+arithmetic (the specification, section Outlines). The standard-cell area, with
+each plain flop counted at 1.3 times its area for its scan twin, is grown by
+the measured growth to the routed database and divided by the utilization
+target. The tiles and SRAMs count as macros at the top. The top's core is
+twice as wide as it is tall, and the core is snapped to whole rows and sites.
+
+=============================  =====================  =====================
+Item                           ``hough_tile``         ``pasni_cvt``
+=============================  =====================  =====================
+Die                            733.92 x 733.92 um     3330.17 x 1675.085 um
+Die area                       538,639 um2            5,578,318 um2
+Core                           723.36 x 718.20 um     3310.08 x 1651.86 um
+Margin round the core          5 um                   10 um
+Utilization target             58%                    52%, tiles and SRAMs
+                                                      included
+Utilization reached            58.1%                  52.2%
+Growth to the routed database  1.12                   1.28
+Die area goal (limits file)    at most 540,000 um2    at most 5,590,000 um2
+=============================  =====================  =====================
+
+The die sizes, areas and utilizations are those of the clean-signoff
+sign-off reports. The top's core runs from (10.08, 11.34) to
+(3320.16, 1663.20) um in the macro's own coordinates, origin at the lower left
+corner and orientation R0. The tiles inside it are placed R0 in the south row and MX in the north row, so that all
+their pins, which are on each tile's north edge, face the channel between the
+rows.
+
+Signal pins
+-----------
+
+The pins are placed by the pin stage (flow/pins.tcl), which calls
+``place_level_pins`` of flow/pasni_cvt/settings.tcl. Each group is held to a
+region of its edge, given as a fraction of the edge's length, and the pins are
+placed at least four routing tracks apart, on Metal3 at the west and east
+edges and on Metal2 at the south edge. No signal pin lies on the north edge.
+Every pin is a rectangle of 0.20 by 0.72 um that touches the die edge and
+reaches 0.72 um into the die. The positions below are measured on the
+clean-signoff databases (build/pasni_cvt/final.odb), in um from the lower left
+corner.
+
+=================================  =====  =======  ==========  ======================
+Ports                              Edge   Layer    Region      Pin centres
+=================================  =====  =======  ==========  ======================
+``hit0_*``, ``hit1_*``,            west   Metal3   25% to 75%  y = 761.04 to 1254.96
+``cluster_*``                                      of height
+``decision_*``                     east   Metal3   25% to 75%  y = 809.76 to 865.20
+                                                   of height
+``ring_*`` (``ring_clk`` and       south  Metal2   5% to 25%   x = 794.88 to 831.36
+``ring_rst_n`` included)                           of width
+``scan_*``                         south  Metal2   30% to 45%  x = 1000.32 to 1497.60
+                                                   of width
+``core_clk``, ``core_rst_n``       south  Metal2   48% to 52%  x = 1666.56 and 1664.64
+                                                   of width
+=================================  =====  =======  ==========  ======================
+
+The exact place of every bit is in the macro's LEF and in
+build/pasni_cvt/final.def.
+
+Supply
+------
+
+Supply pins
+~~~~~~~~~~~
+
+The grid of the top (flow/grid.tcl, with ``build_level_grid`` of
+flow/pasni_cvt/settings.tcl) ties the Metal1 rails up to TopMetal1 straps and
+those to TopMetal2 straps. Metal5 straps over the SRAMs cross their Metal4
+supply pins, and the TopMetal1 straps cross the tiles' Metal5 straps, which
+are the tiles' supply pins. The TopMetal2 straps are the block's supply pins
+(``VDD`` and ``VSS``). The figures below are measured on the clean-signoff
+databases.
+
+=========  ==========  =========  =====  ======  =========  ===================================
+Layer      Direction   Net        Count  Width   Pitch      Centres
+=========  ==========  =========  =====  ======  =========  ===================================
+TopMetal2  horizontal  ``VSS``    22     2.2 um  75.6 um    y = 24.94 + 75.6 k um, k = 0 to 21
+TopMetal2  horizontal  ``VDD``    22     2.2 um  75.6 um    y = 62.74 + 75.6 k um, k = 0 to 21
+TopMetal1  vertical    ``VSS``    44     2.2 um  75.6 um    x = 23.68 + 75.6 k um, k = 0 to 43
+TopMetal1  vertical    ``VDD``    44     2.2 um  75.6 um    x = 61.48 + 75.6 k um, k = 0 to 43
+=========  ==========  =========  =====  ======  =========  ===================================
+
+Each net's straps are 75.6 um apart, and each ``VDD`` strap lies 37.8 um
+above a ``VSS`` strap. Every TopMetal2 strap runs the full width of the core,
+from x = 10.08 um to x = 3320.16 um, so it stops 10.08 um short of the west die
+edge and 10.01 um short of the east. The TopMetal1 straps are no pins. They
+are listed because they cover the block's whole area on TopMetal1 too.
+
+TopMetal2 is the top metal of the kit, so the chip's grid cannot reach the
+straps from above. They are reached at the block's west and east ends, where
+the chip's TopMetal2 continues each strap at the same height and width across
+the margin to the chip's own grid. Every one of the 44 straps must be joined,
+because the top's IR-drop analysis held each of them at the ideal supply over
+its whole length.
+
+Sign-off's power check gives 69.59 mW for the whole block (typical corner,
+functional mode, the bench run ``test=workload``). The tile's own sign-off
+gives 13.43 mW for one tile on the same run.
+
+IR-drop shares
+~~~~~~~~~~~~~~
+
+Static IR drop is shared between the levels, whose drops add (the
+specification, section Outlines). The tile's limits file
+(signoff/hough_tile.limits.toml) gives it 2.0% of the supply and the top's
+(signoff/pasni_cvt.limits.toml) gives the top 1.0%, together the 3% per rail
+that the specification allows. The measured drops of run ``clean-signoff``
+are far below their shares.
+
+==============  =====  ==================  ==================  ==========================================
+Level           Share  ``VDD`` drop        ``VSS`` drop        Supplies held ideal at
+==============  =====  ==================  ==================  ==========================================
+``hough_tile``  2.0%   0.0715% (0.858 mV)  0.0595% (0.714 mV)  the 162 ``VDD`` and 180 ``VSS`` points
+                                                               where the top's TopMetal1 straps cross
+                                                               the tile's Metal5 straps in ``u_tile0``
+``pasni_cvt``   1.0%   0.119% (1.43 mV)    0.190% (2.27 mV)    the 22 TopMetal2 straps of each net
+==============  =====  ==================  ==================  ==========================================
+
+The two shares use up the 3%, and no share is set aside for the chip. Because
+the top's analysis starts at ideal TopMetal2 straps, the drop in the chip's
+grid up to and along those straps is not in the figures above and must be
+budgeted by the chip.
+
+Clocks
+------
+
+Clock pins
+~~~~~~~~~~
+
+============  ==========================  ==================  ==========================
+Pin           Place                       Functional mode     Shift mode
+============  ==========================  ==================  ==========================
+``core_clk``  south edge, Metal2,         133 MHz (7.5 ns)    40 ns
+              x = 1666.56 um
+``ring_clk``  south edge, Metal2,         20 MHz (50 ns),     40 ns, with no fixed phase
+              x = 794.88 um               asynchronous to     to ``core_clk``
+                                          ``core_clk``
+============  ==========================  ==================  ==========================
+
+Timing assumed each clock pin to be driven by an sg13g2_buf_8, with no source
+latency, a setup uncertainty of 0.2 ns, a hold uncertainty of 0.05 ns and
+early and late derates of 0.95 and 1.05. Inside the block ``core_clk`` runs
+along a trunk of sg13g2_buf_16 repeaters on the south edge and beside the
+tile block (the specification, section Outlines).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets below count from the mean clock arrival at the block's own
+registers, not from the clock pins, so the chip's tree must deliver the clock
+to each clock pin early by the insertion delay of this table. The figures are
+the arrival of the rising edge at each clock pin of a register or SRAM,
+counted from the edge at the block's clock pin, measured on the
+clean-signoff databases with OpenSTA, one corner a session:
+
+- The top's final.v with the kit's standard-cell Liberty, the SRAM Liberty and
+  the tile's Liberty view of the corner, build/pasni_cvt/final.spef read with
+  its ``*C_UNIT 1 PF`` line scaled to 1.12 (slow) or 0.88 (fast) as in
+  flow/scaled_spef.tcl, and constraints/pasni_cvt.func.sdc with the clocks
+  propagated.
+- For the tiles' registers, a second session that reads the tile's final.v
+  flat into the four instances, each with the tile's final.spef scaled the
+  same way.
+
+The SDC's derates are set to 1.0 for the measurement, so the figures are
+nominal. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and
+-40 C (the SRAMs' fast view is characterized at -55 C).
+
+==================  ================  ======  ==============  =====  ==============  =====
+Clock               Sinks             Count   Slow range      Slow   Fast range      Fast
+                                                              mean                   mean
+==================  ================  ======  ==============  =====  ==============  =====
+``core_clk``        top's registers   2,365   2.245 to 2.469  2.369  0.956 to 1.059  1.013
+``core_clk``        SRAM clock pins   7       2.266 to 2.318  2.301  0.973 to 0.999  0.990
+``core_clk``        tiles' registers  8,700   2.396 to 2.655  2.567  1.028 to 1.107  1.085
+``core_clk``        every register    11,065  2.245 to 2.655  2.524  0.956 to 1.107  1.070
+``core_clk``        tile clock pins   4       1.152 to 1.168  1.160  0.500 to 0.501  0.500
+``ring_clk``        registers         277     0.555 to 0.707  0.694  0.230 to 0.292  0.287
+==================  ================  ======  ==============  =====  ==============  =====
+
+All figures are in ns. The means over the top's own registers equal the mean
+arrivals that sign-off reports in run ``clean-signoff`` (2.369, 1.490 and
+1.013 ns for ``core_clk`` and 0.694, 0.434 and 0.287 ns for ``ring_clk`` at
+the slow, typical and fast corners), which sign-off takes midway between the
+early and the late arrival. With the late derate of 1.05, as a setup check
+sees them, the slow figures become 2.357 to 2.593 ns (mean 2.487 ns) for the
+top's registers and 2.516 to 2.788 ns (mean 2.695 ns) for the tiles'
+registers. A timing run that sees the tiles through their Liberty view, as
+``make check-clocks`` does, places the tiles' registers about 0.1 ns earlier
+at the slow corner, because the view's clock tree path (1.138 to 1.370 ns at
+the slow corner) is shorter than the tile's tree in the flat netlist.
+
+Sign-off's clock checks pass at every corner. At the slow corner the registers
+on port paths lie within 0.097 ns of the ``core_clk`` mean (limit 0.5 ns) and
+within 0.011 ns of the ``ring_clk`` mean (limit 1.5 ns).
+
+Port budgets
+------------
+
+Each budget is the part of its clock's period that the chip may use outside
+the block, given as an input or output delay against the mean clock arrival at
+the block's registers. The SDC sets the reference through ``at_mean_arrival``
+of /opt/signoff/sdc.tcl, which the sign-off command installs and which
+picks the register nearest the mean at every corner as the reference pin. A
+chip flow that reads the block's SDC files needs that file, or must set the
+same budgets against the mean arrival in its own way. Every minimum is
+0.0 ns. The limits file (signoff/pasni_cvt.limits.toml) holds the SDC to
+these budgets.
+
+=========================================  ============  ===========  ============
+Ports                                      Clock         Input delay  Output delay
+                                                         (max)        (max)
+=========================================  ============  ===========  ============
+``hit0_valid``, ``hit0_data``,             ``core_clk``  3.4 ns
+``hit1_valid``, ``hit1_data``
+``hit0_ready``, ``hit1_ready``             ``core_clk``               3.4 ns
+``cluster_valid``, ``cluster_data``        ``core_clk``  4.1 ns
+``cluster_ready``                          ``core_clk``               4.1 ns
+``decision_valid``, ``decision_veto``,     ``core_clk``               3.0 ns
+``decision_track``
+``ring_in_valid``, ``ring_in_data``        ``ring_clk``  20.0 ns
+``ring_out_valid``, ``ring_out_data``      ``ring_clk``               20.0 ns
+``scan_en``, ``scan_mode``,                ``core_clk``  3.0 ns       3.0 ns
+``scan_in[10:0]``, ``scan_out[10:0]``
+``scan_in[11]``, ``scan_out[11]``          ``ring_clk``  20.0 ns      20.0 ns
+``core_rst_n``                             ``core_clk``  0.0 ns
+``ring_rst_n``                             ``ring_clk``  0.0 ns
+=========================================  ============  ===========  ============
+
+The ring and scan budgets are 40% of their clock's period. In the shift mode
+every port has 16.0 ns (40% of the 40 ns test clock), against ``ring_clk``
+for the ring ports and chain 11 and against ``core_clk`` for every other
+port.
+
+Every input is assumed to be driven by an sg13g2_buf_4 and every output to
+drive 20 fF, in both modes. The clock pins are driven by an sg13g2_buf_8.
+With these budgets the block's worst slack over both modes and all three
+corners is +0.293 ns for setup and +0.042 ns for hold (``clean-signoff``).
+
+The functional SDC holds ``scan_en`` and ``scan_mode`` low, and the chip must
+keep them low in functional operation. The reset pins are bounded to 7.5 ns
+(``set_max_delay -ignore_clock_latency``) and have no hold check, because each
+raw reset enters its own domain's synchronizer and the other domain's
+assertion synchronizer. The two clocks' crossings inside the block are bounded
+the same way.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously to
+either clock. Each is released in its own domain through a two-flop
+synchronizer and is bypassed while ``scan_mode`` is high. What each reset
+clears is given in the specification, section Clocks and resets.
+
+==============  ============  ==============  =============================================
+Pin             Domain        Minimum length  After the rising edge
+==============  ============  ==============  =============================================
+``core_rst_n``  ``core_clk``  200 ns, 26      the link ready outputs rise in the third
+                              core cycles     ``core_clk`` cycle
+``ring_rst_n``  ``ring_clk``  200 ns, 4       the first packet that the node can take
+                              ring cycles     starts in the fourth ``ring_clk`` cycle
+==============  ============  ==============  =============================================
+
+The minimum length covers the release synchronizer, the other domain's
+assertion synchronizer and the deepest handshake in flight. While ``scan_mode`` is high each reset pin
+drives its flops' asynchronous clear directly, so both must be held high while
+the chains shift.
+
+Test
+----
+
+Every flop is a scan flop, and each chain holds the flops of one clock domain.
+Chains 0 to 7 are the tiles' chains, passed through the top's pins. The
+lengths come from build/pasni_cvt/reports/scan_chains.tsv and
+build/hough_tile/reports/scan_chains.tsv of run ``clean-signoff``.
+
+=======  ======================================  ============  =====  ==============================
+Chain    Pins                                    Clock         Flops  Part
+=======  ======================================  ============  =====  ==============================
+2t       ``scan_in[2t]``, ``scan_out[2t]``       ``core_clk``  1,088  tile t, its chain 0
+2t + 1   ``scan_in[2t+1]``, ``scan_out[2t+1]``   ``core_clk``  1,087  tile t, its chain 1
+8        ``scan_in[8]``, ``scan_out[8]``         ``core_clk``  789    top
+9        ``scan_in[9]``, ``scan_out[9]``         ``core_clk``  789    top
+10       ``scan_in[10]``, ``scan_out[10]``       ``core_clk``  787    top
+11       ``scan_in[11]``, ``scan_out[11]``       ``ring_clk``  277    top, the ring node and the
+                                                                      ring half of the bridge
+=======  ======================================  ============  =====  ==============================
+
+Here t is the tile's number (``u_tile0`` to ``u_tile3``). The block holds
+11,342 scan flops in 12 chains, and the longest chain has 1,088 flops. For shifting, ``scan_en`` and ``scan_mode``
+are high and both clocks run at 40 ns (the ``shift`` mode of
+constraints/pasni_cvt.shift.sdc). ``scan_en`` is the shift enable of the
+chains and the test enable of every clock gate. ``scan_mode`` bypasses both
+reset synchronizers and holds every SRAM's enables low, so the memories are
+neither read nor written in test mode. The project's scan shift simulation
+(``make check-scan``) flushed every chain at its planned length in run
+``clean-signoff``.
+
+Sign-off times the ``func`` and ``shift`` modes only. A capture cycle with
+``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
+the repository holds no test patterns.
+
+SRAMs
+-----
+
+The five SRAMs are the kit's macros, each instantiated through a wrapper that
+registers its read data in flops under its pins. The wrappers tie the delay
+and BIST pins as follows (rtl/cvt_sram_geometry.sv, rtl/cvt_sram_fifo.sv,
+rtl/cvt_sram_cluster.sv).
+
+==========================================  ==============  =====================================
+Pins                                        Tied to         Note
+==========================================  ==============  =====================================
+``A_DLY``, ``B_DLY``                        1               the setting that the kit's SRAM
+                                                            datasheets ask for
+``*_BIST_EN``, ``*_BIST_CLK``,              0               BIST is not used
+``*_BIST_MEN``, ``*_BIST_WEN``,
+``*_BIST_REN``
+``*_BIST_ADDR``, ``*_BIST_DIN``,            0
+``*_BIST_BM``
+``A_BM``                                    all ones        every write stores the whole word
+``A_REN`` of each hit FIFO                  0               port A only writes
+``B_WEN``, ``B_DIN``, ``B_BM`` of each      0               port B only reads
+hit FIFO
+==========================================  ==============  =====================================
+
+No BIST pin and no SRAM pin is brought out of the block, so the chip cannot
+test the memories through their BIST. The geometry table is the only memory
+that the chip can read and write, through the register ring.
+
+====================================================  ===============================  ===============
+Instance                                              Macro                            Use
+====================================================  ===============================  ===============
+``u_merger.u_geometry.u_macro``                       RM_IHPSG13_1P_256x48_c2_bm_bist  geometry table
+``u_hit_ingress0.u_fifo.u_macro``,                    RM_IHPSG13_2P_256x32_c2_bm_bist  hit FIFOs
+``u_hit_ingress1.u_fifo.u_macro``
+``u_decision.u_cluster_ingress.u_buffer0.u_macro``,   RM_IHPSG13_1P_256x32_c2_bm_bist  cluster buffers
+``u_decision.u_cluster_ingress.u_buffer1.u_macro``
+====================================================  ===============================  ===============
+
+Start-up
+--------
+
+The geometry table has no reset and no initial content, and a core reset
+leaves it as it is. After power-up the chip's ring master must therefore load
+every entry that a hit word can address before the first event is sent,
+because events sent earlier are decided against whatever the table holds. The
+entry format and the address taken from the hit word are given in the
+specification, section Memories, and the registers in the interface document,
+section Registers.
+
+1. Release both resets. The first packet that the node can take starts in
+   the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises, and a request
+   that reaches the core while ``core_rst_n`` is still asserted is answered
+   ``reset``.
+2. Write the threshold registers (``IP_CUT``, ``MIP_ENERGY_MIN``,
+   ``MIP_ENERGY_MAX``, ``AZIMUTH_WINDOW``) where their reset values do not
+   suit.
+3. For each entry, write bits 47:32 to ``GEOMETRY_HIGH`` (0x0005) if they
+   differ from the value last written, then bits 31:0 to ``GEOMETRY``
+   (0x1000 plus the entry). Each write must be answered ``done`` before the
+   next request is sent.
+4. Start the links.
+
+With the links idle the merger is idle, so every access finds a free merger
+cycle. Accesses made later, while hits flow, are served only between events and are answered
+``timeout`` if no such cycle comes within 1024 core cycles. A core reset
+returns the threshold registers to their reset values but keeps the table, so
+after a core reset only the thresholds need to be written again. Note that a
+read of ``GEOMETRY`` loads ``GEOMETRY_HIGH``. In run ``clean-signoff`` the
+bench's workload run set up four thresholds and 96 entries in 196 requests,
+and no response took longer than 35 ``ring_clk`` cycles. The time for a full
+load of 256 entries was not measured.
+
+Antenna protection
+------------------
+
+A diode (sg13g2_antennanp) is placed beside every signal input pin of each
+level before global routing (flow/groute.tcl), because the wires outside a
+level reach the gates behind its pins while the level's own antenna check
+cannot see them. The clock pins are left out, and each drives a clock buffer
+directly. The top also places a diode beside each gate that a tile output
+drives (``before_global_route`` of flow/pasni_cvt/settings.tcl). The router's
+antenna repair adds diodes where a route needs one. The counts below are
+measured on the clean-signoff databases.
+
+======================================  ==============  =============
+Diodes                                  ``hough_tile``  ``pasni_cvt``
+======================================  ==============  =============
+Beside the input pins                   29              124
+Beside the gates that a tile output     n/a             164
+drives
+Added by antenna repair                 48              150
+======================================  ==============  =============
+
+The LEF of each level carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on
+every signal pin, clock pins included. Each is summed over the cells on the
+pin's net inside the level (gates for the first, drivers and diodes for the
+second), from the largest figure that each cell's LEF gives: the kit's
+standard-cell LEF, the SRAM LEFs and, at the top, the tile's own LEF. The
+views stage writes them with flow/antenna_lef.tcl (the specification, section
+Antenna areas of the abstracts). Neither figure names a layer, so a router and
+an antenna check count them from the pin's layer up. The views of run
+``clean-signoff`` were written before this script and carried no antenna
+figures, so that run's top-level antenna check reports the tiles' inputs as
+not checked. Sign-off's antenna check found no net over a rule on either
+level, and the kit's deck without credit for diodes that only a higher metal
+reaches (``make check-antenna``) gave 0 markers on both.
+
+Keep-outs, fill and density
+---------------------------
+
+The block's layout uses every metal layer from Metal1 to TopMetal2 (cells and
+signals on Metal1 to Metal5, the grid on Metal5, TopMetal1 and TopMetal2), so
+the chip can route nothing across it. The abstract written by the views stage covers
+each layer that the layout uses with an obstruction over the extent of its
+shapes. Inside the die a margin of about 10 um surrounds the core and holds no
+cells. The project sets no keep-out outside the die, and the chip's halo round
+the macro is for the chip's own rules to decide.
+
+DRC and LVS ran on the block alone, with the kit's SRAMs and the tiles
+(checked in the tile's own run) as black boxes. Spacing between the block's edge
+shapes and the chip's is therefore checked only by the chip's DRC. The kit's
+extra DRC rules (maximum rule set and latch-up) passed on the top's
+clean-signoff GDS with 0 markers (``make drc-extra``).
+
+The block holds filler cells (sg13g2_fill_1 and sg13g2_fill_2) but no metal
+fill, and its sign-off does not judge density. Metal fill and the density
+rules are left to the chip. Timing was signed off without fill, and the effect
+of the chip's fill on the block's timing has not been measured.
+
+Hand-off views
+--------------
+
+``make handoff`` builds build/handoff/hough_tile/ and build/handoff/pasni_cvt/
+from each level's routed database, and ``make signoff`` builds them too. The
+target first brings both levels' GDS and views up to date, rebuilding any
+stage whose inputs changed, and then gathers the files with flow/handoff.py.
+Each folder holds the files below, with NAME the level.
+
+=======================  ===================================================
+File                     Content
+=======================  ===================================================
+NAME.gds                 layout, with the standard cells, SRAMs and tiles
+                         that it uses merged in
+NAME.lef                 abstract with the antenna areas of every signal pin
+NAME_slow.lib,           timing model at each corner (``write_timing_model``)
+NAME_typ.lib,
+NAME_fast.lib
+NAME.v                   final netlist without filler cells
+NAME_slow.spef,          the flow's extraction with its ``*C_UNIT`` line
+NAME_typ.spef,           scaled to 1.12, 1.0 and 0.88, as sign-off reads it
+NAME_fast.spef
+NAME.func.sdc,           the constraints of each mode (constraints/)
+NAME.shift.sdc
+MANIFEST.tsv             every file above with its sha256, the file it was
+                         copied from, the database and its sha256, and the
+                         commit (marked when the checkout had uncommitted
+                         changes)
+=======================  ===================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, with the SRAMs' views at -55 C). Each Liberty view is written
+in an OpenROAD session of its own with one corner loaded, because with several
+corners loaded every view got the slow clock-to-output. The model's
+constraints leave out the driving cells, which the model would otherwise
+count into every arc, and leave ``scan_en`` free, so the view holds the shift
+paths too. The top's views read the tile's views of the same corner.
+
+Not every view is checked in this project:
+
+- The top's sign-off run (signoff/pasni_cvt.toml) reads the tile's LEF, its
+  three Liberty views, its GDS and the tile's sign-off report, which must say
+  PASS. The top's flow reads the tile's LEF and its slow and fast views, and
+  ``make check-clocks`` reads the tile's slow and fast views.
+- Sign-off reads each level's own GDS and database, and extracts its
+  parasitics afresh. ``make check-flat`` reads build/NAME/final.v and
+  build/NAME/final.spef, and ``make check-clocks`` the final databases with
+  final.spef. The hand-off SPEF files are scaled copies of final.spef, and the
+  hand-off netlist is written from the same database as final.v.
+- The top's own LEF and Liberty views (pasni_cvt.lef and pasni_cvt_*.lib) are
+  read by no check of this project. They are written for the chip.
+
+Placement script and reference model
+------------------------------------
+
+The specification describes two further items that go with the layouts. The
+bit-slice placement script, flow/bitslice.tcl, fixes each tile row's 64
+counters and 64 one-hot bits in their bin columns, and the row's hit copy and
+r registers at the row's west end, before global placement. The reference
+model, model/pasni_model.py, implements the specification's arithmetic, event
+pairing and decision bit-exactly, and model/tables.py, which it shares with
+the RTL, generates the RTL's angle, theta and crossing tables.
+
+===========================================  ==============================================
+Command                                      Effect
+===========================================  ==============================================
+``make hough_tile-bitslice``                 runs the tile's flow through the placement
+                                             script (stage 6_bitslice), which writes
+                                             build/hough_tile/bitslice_locations.tsv
+``make check-grid``                          checks that every scripted register lies
+                                             within one site row of its place, in the tile
+                                             and in each tile instance of the top
+``python3 model/test_model.py``              runs the model's hand-worked checks
+``python3 model/cases.py``                   writes the bench's cases in tests/cases/ from
+                                             the model
+``python3 model/tables.py rtl``              writes the generated RTL tables
+===========================================  ==============================================

@@ -1,0 +1,93 @@
+Pasni-CVT verification
+======================
+
+The sign-off command judges the testbench on the RTL and the netlists,
+coverage, mutants, equivalence, crossings, timing, the layout and its decks.
+The project's own checks cover what the command does not measure. Each runs
+from the Makefile on the files of one build, and ``make checks`` runs them all
+after the sign-off runs of ``make signoff``, on the final databases, netlists
+and parasitics of both levels. Their results for each sign-off run are kept
+in runs/.
+
+Own checks
+----------
+
+======================  ================================================  ==============================
+Check                   What it does                                      Command
+======================  ================================================  ==============================
+Floorplan               Utilization, pin edges, macro places and          ``make check-floorplan``
+                        orientation, keep-outs, scan chains and routing
+                        layers of each level's database against the
+                        floorplan and scan targets
+GDS inputs              The tile GDS merged into the top's stream is      ``make check-gds``
+                        the one that both sign-off runs read, and both
+                        streams on disk are the ones judged
+Scan shift              Icarus simulation of the final netlists that      ``make check-scan``
+                        shifts a pattern through every chain of both
+                        levels, the tiles' chains through the top
+Four-state reset        Icarus simulation of the final netlists in which  ``make check-xprop``
+                        no control output is unknown after reset
+Bit-slice grid          Every register that the placement script places   ``make check-grid``
+                        lies within one site row of its place, in the
+                        tile and in each tile instance of the top
+Clocks                  Skew and insertion delay of each level's          ``make check-clocks``
+                        registers, SRAM clock pins and tile registers, at
+                        the slow and fast corners
+Flat timing             OpenSTA on the top's and the tile's netlists and  ``make check-flat``
+                        parasitics together, both modes, slow and fast
+Strict antenna deck     The kit's antenna deck without the credit for     ``make check-antenna``,
+                        diodes that only a higher metal joins, on both    ``make check-antenna-bad``
+                        GDS files, and on a generated bad input
+Surviving mutants       SymbiYosys proofs that mutants 24 and 102 change  ``make check-formal``
+                        no output, each with bad inputs that must fail
+======================  ================================================  ==============================
+
+The clock and flat-timing checks read each corner's parasitics scaled as the
+sign-off command reads them (capacitance 1.12 at the slow corner, 0.88 at the
+fast one). Read nominal, the flat check on ``top-trunk`` had missed setup by
+0.039 ns. Read scaled, the same layout missed by 0.163 ns.
+
+The strict antenna deck sets the diode credit to zero at every level, so its
+limits for gates with a diode (Ant.e, Ant.f) can never fire. A Metal2 ratio of
+25,000 with the diode on Metal2 passes it, where the kit's deck reports it.
+The kit's deck in the sign-off run still judges those limits.
+
+Surviving mutants
+-----------------
+
+Three mutants of the top survive the testbench. With ``scan_mode`` low, none
+of them changes a behaviour that the specification defines.
+
+Mutant 24 takes the reset off the ring-reset synchronizer in the bridge's core
+half, so the bridge leaves a core reset two cycles earlier. The request
+synchronizer, cleared by the same reset, holds every request off for three
+cycles, so nothing starts in those two. ``make check-formal`` proves it for
+``cvt_registers`` by k-induction (SymbiYosys, depth 8). With ``scan_mode`` low
+and every core reset held across at least one rising edge, which the core
+reset synchronizer gives, all eleven outputs of the original and the mutant
+are equal after a first reset of two edges. The proof assumes that the flops
+without a reset power up equal in both copies. It fails, as it must, when the
+request synchronizer loses its reset too and when a later reset pulse falls
+between two edges.
+
+Mutant 102 takes the reset off the top four's ``sorted_last``. The
+synchronized core reset lasts at least two edges, and at the first of them
+``sorted_last`` loads ``records_complete``, which the reset holds low.
+``make check-formal`` proves it for ``cvt_top_four`` by k-induction (depth 8).
+With every core reset seen at a rising edge and a first reset of two edges,
+all ten outputs of the original and the mutant are equal, assuming that the
+gated data flops, which have no reset, power up equal in both copies. It fails
+at ``list_final``, as it must, when ``list_final`` loses its reset too (that
+bad input holds the candidates' data at zero to keep the search short). A
+reset pulse between two edges is not run for this mutant, because on the
+global clock its bounded search had reached step 11 after 28 minutes and was
+stopped.
+
+Mutant 109 takes the reset off one tile counter, which then keeps a count from
+an event cut by a core reset until the next scan clears it. That scan belongs
+to the first event after the release, whose decision the specification leaves
+undefined. No proof is run for it.
+
+Both mutated modules are made from the RTL as it stands, by exact text edits
+(tests/formal/mutate.py, which stops when an edit's text is missing), so no
+copy of an RTL module is kept.
