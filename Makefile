@@ -18,14 +18,15 @@ hough_tile_stages := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan
 pasni_cvt_stages  := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan:3_macros 5_grid:4_scan \
   7_global:5_grid 8_stitch:7_global 9_placed:8_stitch \
   10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill 14_eco:13_droute 15_eco2:14_eco 16_eco3:15_eco2 \
-  17_skew:16_eco3 18_skew2:17_skew
+  17_skew:16_eco3 18_skew2:17_skew 19_eco4:18_skew2
 # the stage that the final database is written from
 hough_tile_last := 13_droute
-pasni_cvt_last := 18_skew2
+pasni_cvt_last := 19_eco4
 # scripts that a stage sources beside its own
 eco_sources := flow/scaled_spef.tcl
 eco2_sources := flow/eco.tcl flow/scaled_spef.tcl
 eco3_sources := flow/eco.tcl flow/scaled_spef.tcl
+eco4_sources := flow/eco.tcl flow/scaled_spef.tcl
 skew_sources := flow/eco.tcl flow/scaled_spef.tcl flow/clock_tree_paths.tcl
 skew2_sources := flow/skew.tcl flow/pasni_cvt/skew.tcl flow/eco.tcl flow/scaled_spef.tcl flow/clock_tree_paths.tcl
 # level-specific: LEVEL_STAGE_sources

@@ -468,8 +468,13 @@ supply in the tile and 1.0% at the top, within the 3% per rail.
 Clock tree. The tile's tree is built through its counter-group clock gates,
 with clusters of at most eight sinks (the kit's fanout limit). The top's tree
 balances its own registers, the SRAM clock pins and the four tile clock pins
-against the insertion delay that the tile's Liberty gives (1.11 to 1.33 ns at
-the slow corner). The top's tree has a trunk of its own: sg13g2_buf_16
+against the insertion delay that the tile's Liberty gives (1.26 to 1.49 ns at
+the slow corner). The tile's views are written with the edge that the top's
+channel wire gives each tile's clock pin (0.27 ns slow, 0.18 ns typical,
+0.13 ns fast), because their arcs are single values. Taken at an ideal edge,
+the view had placed the tile's registers 0.12 ns early at the slow corner, and
+the top balanced against it left the registers of the whole block spread over
+0.41 ns. The top's tree has a trunk of its own: sg13g2_buf_16
 repeaters at most 400 um apart from the clock pin along the south edge and up
 beside the tile block to the mouths of the horizontal channel, where a tap for
 each region's registers and clock gates and a buffer for each pair of tiles

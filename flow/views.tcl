@@ -34,6 +34,15 @@ set ::clock_tree_built 1
 read_sdc $build/views/${top}_model.sdc
 source $platform/setRC.tcl
 
+# The top's channel wire gives each tile's clock pin a slow edge, which delays the tile's tree by
+# about 0.12 ns at the slow corner. The model's arcs are scalars, so they are taken at that edge:
+# the slowest of the four tiles' on the routed top, where run clean-signoff read 0.246 to 0.268 ns
+# slow, 0.166 to 0.177 typical and 0.121 to 0.126 fast.
+array set clock_pin_transition {slow 0.27 typ 0.18 fast 0.13}
+if {$level eq "hough_tile"} {
+  set_input_transition $clock_pin_transition($corner) [get_ports core_clk]
+}
+
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
