@@ -18,5 +18,9 @@ if {$picture eq "routed"} {
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
 }
-save_image -width 1600 [file normalize $build/$picture.png]
-save_image -width 320 [file normalize $build/${picture}_small.png]
+# offscreen, the gui draws nothing without an area
+set die [[block] getDieArea]
+set units [expr {double([[block] getDbUnitsPerMicron])}]
+set area [list [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
+save_image -area $area -width 1600 [file normalize $build/$picture.png]
+save_image -area $area -width 320 [file normalize $build/${picture}_small.png]
