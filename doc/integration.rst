@@ -7,13 +7,17 @@ holds four instances of the hardened Hough tile (``hough_tile``) in a 2 by 2
 block in its middle, five SRAMs and the top's own logic. It takes hits on two
 links and clusters on a third from the west, sends its decisions east, and is
 configured through a byte-wide register ring on the south edge. Both levels
-are signed off (SIGNOFF PASS) in the sign-off run ``clean-signoff``, which
-rebuilt them from a clean checkout of commit c19275f (runs/clean-signoff.rst).
+are signed off (SIGNOFF PASS) in the sign-off run ``closure``, on the layouts
+that the flow of commit 597324c builds (runs/closure.rst). The tile's sign-off
+passes 29 checks and the top's 31.
 
 Figures below come from that run's reports, or were measured on its routed
-databases in build/ and are marked "measured on the clean-signoff databases".
-Ports, registers and link protocols are given in the interface document, and
-the arithmetic, floorplan and clocking in the specification.
+databases in build/ and are marked "measured on the closure databases". The
+tile's routed database is the one of the earlier run ``clean-signoff``
+(runs/clean-signoff.rst), the same file by its sha256, so the tile's figures
+are unchanged. Its Liberty views were written again. Ports, registers and
+link protocols are given in the interface document, and the arithmetic,
+floorplan and clocking in the specification.
 
 Outline
 -------
@@ -39,8 +43,8 @@ Growth to the routed database  1.12                   1.28
 Die area goal (limits file)    at most 540,000 um2    at most 5,590,000 um2
 =============================  =====================  =====================
 
-The die sizes, areas and utilizations are those of the clean-signoff
-sign-off reports. The top's core runs from (10.08, 11.34) to
+The die sizes, areas and utilizations are those of the closure sign-off
+reports. The top's core runs from (10.08, 11.34) to
 (3320.16, 1663.20) um in the macro's own coordinates, origin at the lower left
 corner and orientation R0. The tiles inside it are placed R0 in the south row and MX in the north row, so that all
 their pins, which are on each tile's north edge, face the channel between the
@@ -56,8 +60,8 @@ placed at least four routing tracks apart, on Metal3 at the west and east
 edges and on Metal2 at the south edge. No signal pin lies on the north edge.
 Every pin is a rectangle of 0.20 by 0.72 um that touches the die edge and
 reaches 0.72 um into the die. The positions below are measured on the
-clean-signoff databases (build/pasni_cvt/final.odb), in um from the lower left
-corner.
+closure databases (build/pasni_cvt/final.odb), in um from the lower left
+corner. They are the same as in run ``clean-signoff``.
 
 =================================  =====  =======  ==========  ======================
 Ports                              Edge   Layer    Region      Pin centres
@@ -88,8 +92,8 @@ flow/pasni_cvt/settings.tcl) ties the Metal1 rails up to TopMetal1 straps and
 those to TopMetal2 straps. Metal5 straps over the SRAMs cross their Metal4
 supply pins, and the TopMetal1 straps cross the tiles' Metal5 straps, which
 are the tiles' supply pins. The TopMetal2 straps are the block's supply pins
-(``VDD`` and ``VSS``). The figures below are measured on the clean-signoff
-databases.
+(``VDD`` and ``VSS``). The figures below are measured on the closure
+databases, and they are the same as in run ``clean-signoff``.
 
 =========  ==========  =========  =====  ======  =========  ===================================
 Layer      Direction   Net        Count  Width   Pitch      Centres
@@ -113,9 +117,10 @@ the margin to the chip's own grid. Every one of the 44 straps must be joined,
 because the top's IR-drop analysis held each of them at the ideal supply over
 its whole length.
 
-Sign-off's power check gives 69.59 mW for the whole block (typical corner,
-functional mode, the bench run ``test=workload``). The tile's own sign-off
-gives 13.43 mW for one tile on the same run.
+Sign-off's power check in run ``closure`` gives 69.59 mW for the whole block
+(typical corner, functional mode, the bench run ``test=workload``), of which
+the clock network takes 9.18 mW and the SRAMs and tiles 54.0 mW. The tile's
+own sign-off gives 13.43 mW for one tile on the same run.
 
 IR-drop shares
 ~~~~~~~~~~~~~~
@@ -124,8 +129,8 @@ Static IR drop is shared between the levels, whose drops add (the
 specification, section Outlines). The tile's limits file
 (signoff/hough_tile.limits.toml) gives it 2.0% of the supply and the top's
 (signoff/pasni_cvt.limits.toml) gives the top 1.0%, together the 3% per rail
-that the specification allows. The measured drops of run ``clean-signoff``
-are far below their shares.
+that the specification allows. The measured drops of run ``closure`` are far
+below their shares.
 
 ==============  =====  ==================  ==================  ==========================================
 Level           Share  ``VDD`` drop        ``VSS`` drop        Supplies held ideal at
@@ -133,7 +138,7 @@ Level           Share  ``VDD`` drop        ``VSS`` drop        Supplies held ide
 ``hough_tile``  2.0%   0.0715% (0.858 mV)  0.0595% (0.714 mV)  the 162 ``VDD`` and 180 ``VSS`` points
                                                                where the top's TopMetal1 straps cross
                                                                the tile's Metal5 straps in ``u_tile0``
-``pasni_cvt``   1.0%   0.119% (1.43 mV)    0.190% (2.27 mV)    the 22 TopMetal2 straps of each net
+``pasni_cvt``   1.0%   0.109% (1.31 mV)    0.186% (2.23 mV)    the 22 TopMetal2 straps of each net
 ==============  =====  ==================  ==================  ==========================================
 
 The two shares use up the 3%, and no share is set aside for the chip. Because
@@ -171,7 +176,7 @@ registers, not from the clock pins, so the chip's tree must deliver the clock
 to each clock pin early by the insertion delay of this table. The figures are
 the arrival of the rising edge at each clock pin of a register or SRAM,
 counted from the edge at the block's clock pin, measured on the
-clean-signoff databases with OpenSTA, one corner a session:
+closure databases with OpenSTA, one corner a session:
 
 - The top's final.v with the kit's standard-cell Liberty, the SRAM Liberty and
   the tile's Liberty view of the corner, build/pasni_cvt/final.spef read with
@@ -190,29 +195,37 @@ nominal. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and
 Clock               Sinks             Count   Slow range      Slow   Fast range      Fast
                                                               mean                   mean
 ==================  ================  ======  ==============  =====  ==============  =====
-``core_clk``        top's registers   2,365   2.245 to 2.469  2.369  0.956 to 1.059  1.013
-``core_clk``        SRAM clock pins   7       2.266 to 2.318  2.301  0.973 to 0.999  0.990
-``core_clk``        tiles' registers  8,700   2.396 to 2.655  2.567  1.028 to 1.107  1.085
-``core_clk``        every register    11,065  2.245 to 2.655  2.524  0.956 to 1.107  1.070
-``core_clk``        tile clock pins   4       1.152 to 1.168  1.160  0.500 to 0.501  0.500
-``ring_clk``        registers         277     0.555 to 0.707  0.694  0.230 to 0.292  0.287
+``core_clk``        top's registers   2,365   2.244 to 2.483  2.377  0.955 to 1.063  1.015
+``core_clk``        SRAM clock pins   7       2.266 to 2.335  2.312  0.973 to 1.006  0.994
+``core_clk``        tiles' registers  8,700   2.299 to 2.538  2.459  0.981 to 1.067  1.042
+``core_clk``        every register    11,065  2.244 to 2.538  2.441  0.955 to 1.067  1.036
+``core_clk``        tile clock pins   4       1.045 to 1.051  1.048  0.451 to 0.457  0.454
+``ring_clk``        registers         277     0.518 to 0.667  0.655  0.215 to 0.276  0.271
 ==================  ================  ======  ==============  =====  ==============  =====
 
 All figures are in ns. The means over the top's own registers equal the mean
-arrivals that sign-off reports in run ``clean-signoff`` (2.369, 1.490 and
-1.013 ns for ``core_clk`` and 0.694, 0.434 and 0.287 ns for ``ring_clk`` at
-the slow, typical and fast corners), which sign-off takes midway between the
-early and the late arrival. With the late derate of 1.05, as a setup check
-sees them, the slow figures become 2.357 to 2.593 ns (mean 2.487 ns) for the
-top's registers and 2.516 to 2.788 ns (mean 2.695 ns) for the tiles'
-registers. A timing run that sees the tiles through their Liberty view, as
-``make check-clocks`` does, places the tiles' registers about 0.1 ns earlier
-at the slow corner, because the view's clock tree path (1.138 to 1.370 ns at
-the slow corner) is shorter than the tile's tree in the flat netlist.
+arrivals that sign-off reports in run ``closure`` (2.377, 1.495 and 1.015 ns
+for ``core_clk`` and 0.655, 0.409 and 0.271 ns for ``ring_clk`` at the slow,
+typical and fast corners), which sign-off takes midway between the early and
+the late arrival. With the late derate of 1.05, as a setup check sees them,
+the slow figures become 2.356 to 2.607 ns (mean 2.496 ns) for the top's
+registers and 2.414 to 2.665 ns (mean 2.582 ns) for the tiles' registers.
+
+The tile's Liberty views are written with the edge that the top gives the
+tile's clock pin (0.27 ns slow, 0.18 ns typical, 0.13 ns fast), as
+flow/views.tcl and the specification (section Outlines, Clock tree) give it.
+The view's clock tree path is therefore 1.259 to 1.494 ns at the slow corner
+and 0.532 to 0.608 ns at the fast corner, and the top's tree was balanced
+against it. A timing run that sees the tiles through their views, as
+``make check-clocks`` does, places the tiles' registers within a few ps of the
+flat figures. The arrival at the tile clock pins plus the view's clock tree
+path gives 2.304 to 2.545 ns at the slow corner against 2.299 to 2.538 ns
+flat, and 0.983 to 1.065 ns at the fast corner against 0.981 to 1.067 ns
+flat.
 
 Sign-off's clock checks pass at every corner. At the slow corner the registers
-on port paths lie within 0.097 ns of the ``core_clk`` mean (limit 0.5 ns) and
-within 0.011 ns of the ``ring_clk`` mean (limit 1.5 ns).
+on port paths lie within 0.106 ns of the ``core_clk`` mean (limit 0.5 ns) and
+within 0.011 ns of the ``ring_clk`` mean (limit 1.5 ns), in run ``closure``.
 
 Port budgets
 ------------
@@ -255,7 +268,8 @@ port.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF, in both modes. The clock pins are driven by an sg13g2_buf_8.
 With these budgets the block's worst slack over both modes and all three
-corners is +0.293 ns for setup and +0.042 ns for hold (``clean-signoff``).
+corners is +0.156 ns for setup (slow corner) and +0.021 ns for hold (fast
+corner, at an SRAM input), in run ``closure``.
 
 The functional SDC holds ``scan_en`` and ``scan_mode`` low, and the chip must
 keep them low in functional operation. The reset pins are bounded to 7.5 ns
@@ -292,7 +306,7 @@ Test
 Every flop is a scan flop, and each chain holds the flops of one clock domain.
 Chains 0 to 7 are the tiles' chains, passed through the top's pins. The
 lengths come from build/pasni_cvt/reports/scan_chains.tsv and
-build/hough_tile/reports/scan_chains.tsv of run ``clean-signoff``.
+build/hough_tile/reports/scan_chains.tsv of run ``closure``.
 
 =======  ======================================  ============  =====  ==============================
 Chain    Pins                                    Clock         Flops  Part
@@ -313,8 +327,8 @@ constraints/pasni_cvt.shift.sdc). ``scan_en`` is the shift enable of the
 chains and the test enable of every clock gate. ``scan_mode`` bypasses both
 reset synchronizers and holds every SRAM's enables low, so the memories are
 neither read nor written in test mode. The project's scan shift simulation
-(``make check-scan``) flushed every chain at its planned length in run
-``clean-signoff``.
+(``make check-scan``) flushed every chain at its planned length on the
+closure databases.
 
 Sign-off times the ``func`` and ``shift`` modes only. A capture cycle with
 ``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
@@ -387,7 +401,7 @@ cycle. Accesses made later, while hits flow, are served only between events and 
 ``timeout`` if no such cycle comes within 1024 core cycles. A core reset
 returns the threshold registers to their reset values but keeps the table, so
 after a core reset only the thresholds need to be written again. Note that a
-read of ``GEOMETRY`` loads ``GEOMETRY_HIGH``. In run ``clean-signoff`` the
+read of ``GEOMETRY`` loads ``GEOMETRY_HIGH``. In run ``closure`` the
 bench's workload run set up four thresholds and 96 entries in 196 requests,
 and no response took longer than 35 ``ring_clk`` cycles. The time for a full
 load of 256 entries was not measured.
@@ -402,7 +416,7 @@ cannot see them. The clock pins are left out, and each drives a clock buffer
 directly. The top also places a diode beside each gate that a tile output
 drives (``before_global_route`` of flow/pasni_cvt/settings.tcl). The router's
 antenna repair adds diodes where a route needs one. The counts below are
-measured on the clean-signoff databases.
+measured on the closure databases.
 
 ======================================  ==============  =============
 Diodes                                  ``hough_tile``  ``pasni_cvt``
@@ -410,22 +424,28 @@ Diodes                                  ``hough_tile``  ``pasni_cvt``
 Beside the input pins                   29              124
 Beside the gates that a tile output     n/a             164
 drives
-Added by antenna repair                 48              150
+Added by antenna repair                 48              154
 ======================================  ==============  =============
 
-The LEF of each level carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on
-every signal pin, clock pins included. Each is summed over the cells on the
-pin's net inside the level (gates for the first, drivers and diodes for the
-second), from the largest figure that each cell's LEF gives: the kit's
-standard-cell LEF, the SRAM LEFs and, at the top, the tile's own LEF. The
-views stage writes them with flow/antenna_lef.tcl (the specification, section
-Antenna areas of the abstracts). Neither figure names a layer, so a router and
-an antenna check count them from the pin's layer up. The views of run
-``clean-signoff`` were written before this script and carried no antenna
-figures, so that run's top-level antenna check reports the tiles' inputs as
-not checked. Sign-off's antenna check found no net over a rule on either
-level, and the kit's deck without credit for diodes that only a higher metal
-reaches (``make check-antenna``) gave 0 markers on both.
+The LEF of each level, in the views and in the hand-off
+(build/handoff/NAME/NAME.lef), carries antenna figures on every signal pin:
+``ANTENNAGATEAREA`` where the pin's net reaches a gate inside the level, clock
+pins included, and ``ANTENNADIFFAREA`` where it reaches a driver or a diode.
+Each is summed over the cells on the pin's net inside the level, from the
+largest figure that each cell's LEF gives: the kit's standard-cell LEF, the
+SRAM LEFs and, at the top, the tile's own LEF. The views stage writes them
+with flow/antenna_lef.tcl (the specification, section Antenna areas of the
+abstracts). Neither figure names a layer, so a router and an antenna check
+count them from the pin's layer up.
+
+The top's sign-off in run ``closure`` read the tile's LEF with these figures,
+and its antenna check carries no note of unchecked pins. In run
+``clean-signoff`` the tile's LEF had no antenna figures, and that check noted
+the inputs of ``hough_tile`` as not checked for want of ``ANTENNAGATEAREA``.
+Sign-off's antenna check found no net over a rule on either level in run
+``closure``. The kit's deck without credit for diodes that only a higher
+metal reaches (``make check-antenna``) gave 0 markers on both levels in run
+``clean-signoff``. Its result on the closure layouts is not yet recorded.
 
 Keep-outs, fill and density
 ---------------------------
@@ -440,9 +460,11 @@ the macro is for the chip's own rules to decide.
 
 DRC and LVS ran on the block alone, with the kit's SRAMs and the tiles
 (checked in the tile's own run) as black boxes. Spacing between the block's edge
-shapes and the chip's is therefore checked only by the chip's DRC. The kit's
-extra DRC rules (maximum rule set and latch-up) passed on the top's
-clean-signoff GDS with 0 markers (``make drc-extra``).
+shapes and the chip's is therefore checked only by the chip's DRC. Sign-off's
+DRC in run ``closure`` ran the kit's main rules with 0 markers on both levels.
+The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)
+passed with 0 markers on the top's GDS of run ``clean-signoff``, the earlier
+layout. Their run on the closure layout is recorded in runs/.
 
 The block holds filler cells (sg13g2_fill_1 and sg13g2_fill_2) but no metal
 fill, and its sign-off does not judge density. Metal fill and the density

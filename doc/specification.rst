@@ -493,8 +493,8 @@ Antenna areas of the abstracts
 A diode (sg13g2_antennanp) is placed beside every input pin of each level
 except the clock pins before global routing, because the wires outside a level
 reach the gates behind its pins. The abstract that the views stage writes for
-each level gives two figures on every signal pin, clock pins included, taken
-from the routed database:
+each level gives every signal pin, clock pins included, one or both of two
+figures taken from the routed database, leaving out a figure that is zero:
 
 - ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the
   pin's net inside the level.
