@@ -22,3 +22,6 @@ top-skew,2026-12-23,pasni_cvt,signoff,0.349,0.000,0.042,0,0,5578318
 clean-signoff,2026-12-23,hough_tile,signoff,0.374,0.000,0.101,0,0,538639
 clean-signoff,2026-12-23,pasni_cvt,signoff,0.349,0.000,0.042,0,0,5578318
 clean-signoff-drc-extra,2026-12-23,pasni_cvt,drc-extra,,,,,0,5578318
+closure-a,2026-12-24,pasni_cvt,signoff,0.157,0.000,0.039,0,0,5578318
+closure,2026-12-23,hough_tile,signoff,0.374,0.000,0.101,0,0,538639
+closure,2026-12-24,pasni_cvt,signoff,0.156,0.000,0.021,0,0,5578318
