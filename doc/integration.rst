@@ -463,8 +463,8 @@ DRC and LVS ran on the block alone, with the kit's SRAMs and the tiles
 shapes and the chip's is therefore checked only by the chip's DRC. Sign-off's
 DRC in run ``closure`` ran the kit's main rules with 0 markers on both levels.
 The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)
-passed with 0 markers on the top's GDS of run ``clean-signoff``, the earlier
-layout. Their run on the closure layout is recorded in runs/.
+passed with 0 markers in every part on the top's GDS of run ``closure``, which
+is the same file as that of release 1.0 (runs/closure.rst).
 
 The block holds filler cells (sg13g2_fill_1 and sg13g2_fill_2) but no metal
 fill, and its sign-off does not judge density. Metal fill and the density

@@ -26,7 +26,7 @@ tile views at the clock edge, top rebuilt (B) 23:57 to 00:54 hold -0.002 ns afte
 top ``19_eco4`` (B)                           00:54 to 01:04 setup +0.209, hold +0.021 ns (flow)
 ``signoff run signoff/pasni_cvt.toml`` (B)    01:06 to 01:24 SIGNOFF PASS, 31 checks, goals 3 of 3
 ``make checks`` on the routed files (B)       01:25 to 01:52 ``checks passed``
-``make drc-extra`` on the B GDS               from 01:25     no result at the time of this record
+``make drc-extra`` on the B GDS               01:25 to 04:08 drc PASS, 0 markers in every part
 ============================================  =============  ==========================================
 
 B is ``closure``. Its flow is that of commit 597324c, and its top sign-off read
@@ -197,5 +197,20 @@ worst setup is +1.466 ns and its worst hold +0.210 ns.
 Not done
 --------
 
-The kit's extra DRC rules on the ``closure`` GDS are recorded above as far as
-they ran. Density was not judged.
+``make drc-extra`` (``signoff run -D decks=extra --only drc -j 3``) on the
+``closure`` GDS (sha256 24429bcb...) ran from 01:25 to 04:08 and passed, 3 of 3
+items, with 0 markers in every part: front end, back end, wells and the extra
+parts extra0 to extra5, the latch-up part extra4 included (2 hours 38 minutes
+on one thread). The run itself ends SIGNOFF PARTIAL, as an ``--only`` run does.
+Density was not judged.
+
+Record
+------
+
+runs/signoff.csv was renewed from the ``closure`` layouts with
+``signoff run signoff/pasni_cvt.toml --only placement,parasitics,slack,power,routing,goals --record``
+(8 figures written: setup +0.156461 ns, hold +0.020755 ns, cell area 338,672 um2,
+wire length 1,502,190 um, power 69.5866 mW, the rest unchanged). That partial
+run judged its goals without the bench, so its bench goals failed for want of
+figures, as the full runs above did not. The tile's recorded figures did not
+change.

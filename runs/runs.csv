@@ -25,3 +25,6 @@ clean-signoff-drc-extra,2026-12-23,pasni_cvt,drc-extra,,,,,0,5578318
 closure-a,2026-12-24,pasni_cvt,signoff,0.157,0.000,0.039,0,0,5578318
 closure,2026-12-23,hough_tile,signoff,0.374,0.000,0.101,0,0,538639
 closure,2026-12-24,pasni_cvt,signoff,0.156,0.000,0.021,0,0,5578318
+closure-drc-extra,2026-12-24,pasni_cvt,drc-extra,,,,,0,5578318
+release-1.0,2026-12-24,hough_tile,signoff,0.374,0.000,0.101,0,0,538639
+release-1.0,2026-12-24,pasni_cvt,signoff,0.156,0.000,0.021,0,0,5578318

@@ -11,19 +11,23 @@ the top (`pasni_cvt`, with its four tiles and five SRAMs).
 
 ![routed top](runs/pictures/pasni_cvt_routed.png)
 
-**Both levels are signed off.** The sign-off command ends SIGNOFF PASS on the
-tile and on the top in run `closure` (runs/closure.rst), each with the outline
-goal of its limits, on the layouts that the flow of commit 597324c builds. The
-top's configuration leaves out the kit's extra DRC rules (maximum rule set,
+**Release 1.0 is signed off at both levels**, at commit f6ce279 (tag `v1.0`).
+From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels and ended SIGNOFF PASS on the tile and on the top, each
+with the outline goal of its limits, and the project's own checks passed (run
+`release-1.0`, runs/release-1.0.rst). Its layouts, GDS files and views are the
+same files as those of run `closure` (runs/closure.rst). The top's
+configuration leaves out the kit's extra DRC rules (maximum rule set,
 latch-up), as the command allows above 10,000 cells. They run on their own in
-`make drc-extra`, which passed on the `clean-signoff` layout and has no
-result yet on this one (What is open, item 1). Density is not judged, and the layouts
-carry no metal fill.
+`make drc-extra`: on the `closure` GDS, which is the same file as the release's, they passed with
+0 markers in every part, the latch-up rules included (2 hours 42 minutes). Density is not judged, and the layouts carry no
+metal fill.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` (version 1.6d) in run `closure`
-(runs/closure.rst, runs/signoff.csv), on the RTL frozen at fd6894c. The other
+Sign-off figures are from `signoff run` (version 1.6d) in runs `release-1.0`
+and `closure`, which gave the same figures (runs/release-1.0.rst,
+runs/closure.rst, runs/signoff.csv), on the RTL frozen at fd6894c. The other
 figures name their run.
 
 | Target | Tile | Top |
@@ -48,39 +52,37 @@ figures name their run.
 
 ## What is open
 
-1. The kit's extra DRC rules have no result yet on the `closure` layout, where
-   `make drc-extra` started at 01:25. They passed on the `clean-signoff` GDS
-   with 0 markers in every part (2 hours 39 minutes), but the top's antenna
-   diodes and clock tree have changed since.
-2. Density rules are not judged (the command's default), and the layouts have
+1. Density rules are not judged (the command's default), and the layouts have
    no metal fill. Both are left to the chip (doc/integration.rst).
-3. The top's hold margin is +0.021 ns at the fast corner, at a data input of
+2. The top's hold margin is +0.021 ns at the fast corner, at a data input of
    hit FIFO 0 (runs/worst-paths.rst).
-4. The top's clock tree holds about 500 delay buffers, and the mean register
+3. The top's clock tree holds about 500 delay buffers, and the mean register
    insertion delay is 2.38 ns at the slow corner, which costs clock power
    (9.18 of 69.59 mW) and counts against setup through the 5% derate.
-5. The tile's views take the clock edge at its pin as a fixed figure measured
+4. The tile's views take the clock edge at its pin as a fixed figure measured
    on the routed top (0.27, 0.18 and 0.13 ns at the slow, typical and fast
    corners). The `closure` top gives 0.268 to 0.271 ns slow and 0.125 to
    0.140 ns fast. The views are written before the top is built, so a change
    of the top's tree needs the figure measured again.
-6. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
+5. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
    by `make check-formal`, 102 without a reset pulse between two edges, and
    109 is argued only (doc/verification.rst).
-7. The kit's RC rules are nominal only. Sign-off scales the one extraction by
+6. The kit's RC rules are nominal only. Sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the views and the checks read the same scaled
    copies (flow/scaled_spef.tcl).
-8. The tile's power sources in its sign-off configuration are the points where
+7. The tile's power sources in its sign-off configuration are the points where
    the top's straps cross `u_tile0`. The other three tiles are crossed at
    other x positions.
-9. The strict antenna deck of `make check-antenna` sets the diode credit to
+8. The strict antenna deck of `make check-antenna` sets the diode credit to
    zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
    The kit's deck in the sign-off run judges them.
-10. `make check-clocks` counts the top's own arrivals with the 5% late derate
-    and the tiles' trees from their views without it. Flat, the spread over
-    every register is 0.294 ns at nominal delay and 0.309 ns with the derate
-    on both, against the project's own limit of 0.30 ns. Neither figure is
-    made by a committed check.
+9. `make check-clocks` counts the top's own arrivals with the 5% late derate
+   and the tiles' trees from their views without it. Flat, the spread over
+   every register is 0.294 ns at nominal delay and 0.309 ns with the derate
+   on both, against the project's own limit of 0.30 ns. Neither figure is
+   made by a committed check.
+10. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
+    of the same database give them different bytes in that line only.
 11. The constraints that go into the hand-off source the sign-off command's
     sdc.tcl for `at_mean_arrival`, so a chip flow that reads them needs that
     file or its own reference at the mean register arrival.
@@ -89,7 +91,7 @@ figures name their run.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs on every landing: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, `signoff run --early` on both levels, the floorplan check and the formal checks of the surviving mutants; from an empty clone with an empty HOME it last took 11 min 14 s on 4 threads (commit 56a0a76) |
+| `make ci` | the test command that CI runs on every landing: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, `signoff run --early` on both levels, the floorplan check and the formal checks of the surviving mutants; from an empty clone with an empty HOME it took 9 min 26 s on 4 threads (commit f6ce279) |
 | `make signoff` | rebuilds both levels from the RTL to GDS, writes the hand-off folders, runs the sign-off command on both levels and then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` passes `--release` to both sign-off runs |
 | `make drc-extra` | the kit's extra DRC rules (maximum rule set, latch-up) on the top, in a sign-off run of their own of about three hours |
 | `make handoff` | build/handoff/LEVEL/ with each level's GDS, LEF, Liberty at three corners, netlist, parasitics, constraints and a manifest |
