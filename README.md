@@ -15,13 +15,14 @@ the top (`pasni_cvt`, with its four tiles and five SRAMs).
 From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release`
 rebuilt both levels and ended SIGNOFF PASS on the tile and on the top, each
 with the outline goal of its limits, and the project's own checks passed (run
-`release-1.0`, runs/release-1.0.rst). Its layouts, GDS files and views are the
-same files as those of run `closure` (runs/closure.rst). The top's
-configuration leaves out the kit's extra DRC rules (maximum rule set,
-latch-up), as the command allows above 10,000 cells. They run on their own in
-`make drc-extra`: on the `closure` GDS, which is the same file as the release's, they passed with
-0 markers in every part, the latch-up rules included (2 hours 42 minutes). Density is not judged, and the layouts carry no
-metal fill.
+`release-1.0`, runs/release-1.0.rst). Its databases, GDS files and views are
+the same files as those of run `closure` (runs/closure.rst), apart from a date
+line in the hand-off parasitics. The top's configuration leaves out the kit's
+extra DRC rules (maximum rule set, latch-up), as the command allows above
+10,000 cells. They run on their own in `make drc-extra`, and on the `closure`
+GDS, which is the same file as the release's, they passed with 0 markers in
+every part, the latch-up rules included (2 hours 42 minutes). Density is not
+judged, and the layouts carry no metal fill.
 
 ## Targets and results
 
