@@ -16,7 +16,7 @@ hough_tile_stages := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan
   6_bitslice:5_grid 7_global:6_bitslice 8_stitch:7_global 9_placed:8_stitch \
   10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill
 pasni_cvt_stages  := 1_floorplan:synth 2_pins:1_floorplan 3_macros:2_pins 4_scan:3_macros 5_grid:4_scan \
-  7_global:5_grid 8_stitch:7_global 9_placed:8_stitch \
+  6_anchor:5_grid 7_global:6_anchor 8_stitch:7_global 9_placed:8_stitch \
   10_cts:9_placed 11_groute:10_cts 12_fill:11_groute 13_droute:12_fill 14_eco:13_droute 15_eco2:14_eco 16_eco3:15_eco2 \
   17_skew:16_eco3 18_skew2:17_skew 19_eco4:18_skew2
 # the stage that the final database is written from

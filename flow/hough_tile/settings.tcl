@@ -13,8 +13,10 @@ set chains {
 }
 
 # Cell area grows from the floorplan's estimate to the routed database (tie cells, port
-# buffers, the clock tree and repair) by this factor, measured on the first routed tile.
-set routed_growth 1.12
+# buffers, the clock tree and repair) by this factor, measured on the routed tile with its
+# scripted clock tree (289,527 um2 against 269,035 um2). The stock tree's 1.12 left that tile
+# at 55.7%.
+set routed_growth 1.076
 
 # a square core at the utilization
 proc set_outline {cell_area} {

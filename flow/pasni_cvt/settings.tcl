@@ -8,7 +8,18 @@ set scan_area_ratio 1.3
 set channel 30.0
 set halo 10.0
 set place_density 0.60
-set before_global 5_grid
+set before_global 6_anchor
+
+# The cluster link's ready register and the state that it is computed from (the fill port and
+# the two held flags) take only the west port's valid and type bits and the registered releases.
+# Left to the placer, they went east beside the cluster buffers, so that the valid crossed the
+# horizontal channel on one 1.7 mm wire to ready and ready crossed back to its west pin: in
+# clock-trees-3 that path missed setup by 0.097 ns. Fixed beside the cluster_valid pin, only the
+# registered releases cross the die, with a whole cycle. flow/anchor.tcl places them.
+set anchors {
+  cluster_valid {^u_decision\.u_cluster_ingress\.(cluster_ready|fill_port|held\[[01]\])\$}
+}
+set anchor_inset 30.0
 set max_chain 1450
 
 # The top's cells grow from the floorplan's estimate to the routed database (tie cells, diodes,
