@@ -7,6 +7,7 @@ set_dont_use $dont_use_cells
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set core [[block] getCoreArea]
 set diodes 0
+set input_diodes {}
 foreach bterm [[block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [regexp {_clk$} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -18,6 +19,7 @@ foreach bterm [[block] getBTerms] {
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
+  lappend input_diodes $diode $bterm
 }
 puts "input diodes: $diodes"
 global_connect
@@ -39,6 +41,41 @@ free_scan_enable
 repair_timing -hold -hold_margin 0.1 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+
+# Hold repair puts its delay cells beside the pins, and the legaliser had moved some input diodes
+# away from them: in release 1.1 a tile's hit_y[1] reached its diode only through Metal4, so that
+# the strict antenna deck counted the top's Metal3 wire against the delay cell's gate alone (ratio
+# 304). Each input diode moves beside the gate on its pin's net that lies nearest the pin.
+set moved 0
+foreach {diode bterm} $input_diodes {
+  set net [$bterm getNet]
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[[$diode findITerm A] getNet] ne $net} {
+    [$diode findITerm A] disconnect
+    [$diode findITerm A] connect $net
+  }
+  set nearest {}
+  set nearest_distance {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $diode_cell || ![$iterm isInputSignal]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne {}} {
+    set box [$nearest getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "input diodes moved beside the gate nearest their pin: $moved"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 
