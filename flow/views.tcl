@@ -36,7 +36,7 @@ source $platform/setRC.tcl
 
 # The top's channel wire gives each tile's clock pin a slow edge, which delays the tile's tree by
 # about 0.12 ns at the slow corner. The model's arcs are scalars, so they are taken at that edge:
-# the slowest of the four tiles' on the routed top, which make tile-clock-pin measures and
+# the midpoint of the four tiles' edges on the routed top, which make tile-clock-pin measures and
 # make check-tile-clock-pins compares.
 source flow/tile_clock_pin.tcl
 if {$level eq "hough_tile"} {

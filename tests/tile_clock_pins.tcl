@@ -1,6 +1,7 @@
 # LEVEL=pasni_cvt CORNER=slow|typ|fast DATABASE=ODB SPEF=FILE [ASSUMED=FILE] [WRITE=FILE]
 #   openroad -no_init -exit tests/tile_clock_pins.tcl
-# With WRITE, the slowest pin's transition is written there and not compared.
+# With WRITE, the midpoint between the fastest and the slowest pin's transition is written there
+# and not compared: one view serves four tiles, and the midpoint keeps each within half the spread.
 source flow/common.tcl
 source flow/scaled_spef.tcl
 set corner $::env(CORNER)
@@ -111,6 +112,7 @@ foreach pin $pins {
 
 # the slower of the rising and the falling edge at each pin
 set slowest 0.0
+set fastest {}
 foreach pin $pins {
   set rise [get_property $pin slew_max_rise]
   set fall [get_property $pin slew_max_fall]
@@ -120,6 +122,7 @@ foreach pin $pins {
   }
   set transition [expr {max($rise, $fall)}]
   set slowest [expr {max($slowest, $transition)}]
+  set fastest [expr {$fastest eq {} ? $transition : min($fastest, $transition)}]
   if {$write ne ""} {
     puts [format "%s %s: transition %.3f ns" [get_full_name $pin] $corner $transition]
   } else {
@@ -135,8 +138,10 @@ if {$failures} finish
 
 if {$write ne ""} {
   set file [open $write w]
-  puts $file [format %.3f $slowest]
+  set midpoint [expr {($fastest + $slowest) / 2.0}]
+  puts $file [format %.3f $midpoint]
   close $file
-  puts [format "slowest at the %s corner %.3f ns, written to %s" $corner $slowest $write]
+  puts [format "fastest %.3f ns and slowest %.3f ns at the %s corner, midpoint %.3f ns written to %s" \
+    $fastest $slowest $corner $midpoint $write]
 }
 finish
