@@ -444,28 +444,40 @@ to whole rows and sites.
 Item                                  Tile                  Top
 ====================================  ====================  =======================
 Synthesized cells, scan flops         271,390 um2           259,347 um2
-Growth to the routed database         1.12                  1.28
-Macros                                none                  2,516,914 um2 (four
-                                                            tiles 2,154,554, five
+Growth to the routed database         1.076                 1.28
+Macros                                none                  2,433,427 um2 (four
+                                                            tiles 2,071,066, five
                                                             SRAMs 362,360)
 Utilization target                    58%                   52%
-Core area from the target             524,063 um2           5,478,612 um2
+Core area from the target             503,478 um2           5,318,057 um2
 Core shape                            square                2:1, at least the two
                                                             tile rows, channel and
                                                             80 um high
-Core, snapped                         723.36 x 718.20 um    3310.08 x 1651.86 um
+Core, snapped                         708.96 x 706.86 um    3261.12 x 1629.18 um
 Margin round the core                 5 um                  10 um
-Die                                   733.92 x 733.92 um    3330.17 x 1675.09 um
-Die area                              538,639 um2           5,578,318 um2
+Die                                   719.56 x 719.56 um    3281.31 x 1650.66 um
+Die area                              517,767 um2           5,416,303 um2
 ====================================  ====================  =======================
 
 The top's growth (1.28) was measured at global route on the top with its own
-clock trunk and balancing delays; the tile's (1.12) on the first routed tile.
-The clock trees of release 1.1 are smaller. The tile routes at 289,527 um2,
-55.7% of its core, and the top at 52.0%. A tile outline from the new growth
-(1.076, 57.7%) moved every macro of the top, and that top missed setup on the
-cluster link by 0.097 ns, so the release keeps these outlines and the tile's
-utilization misses its target.
+clock trunk and balancing delays. The tile's growth was 1.12 on the first
+routed tile, with the stock clock tree. The scripted tree of release 1.1 is
+smaller, and with release 1.0's outline the tile routed at 289,527 um2, 55.7%
+of its core. Its growth is now the ratio measured on that tile (289,527 against
+269,035 um2 at its floorplan, 1.076), which gives the outline above and 57.7%
+in run ``outline-2``; the top is then at 51.9%. The first top built around
+the smaller tiles (``clock-trees-3``) missed setup by 0.097 ns on the cluster
+link, which the anchored registers below remove.
+
+Anchored registers. The cluster link's ready register and the state that it is
+computed from (the fill port and the two held flags) take only the west port's
+valid and type bits and the registered buffer releases. Left to the placer,
+they went east beside the cluster buffers, so that the valid crossed the
+horizontal channel to ready on one 1.7 mm wire and ready crossed back to its
+west pin. The top's placement fixes these four registers beside the
+``cluster_valid`` pin, 30 um inside the core, before global placement
+(flow/anchor.tcl); only the registered releases then cross the die, with a
+whole cycle.
 
 Static IR drop is shared between the levels, whose drops add: 2.0% of the
 supply in the tile and 1.0% at the top, within the 3% per rail.

@@ -120,12 +120,18 @@ the view's clock tree path at the slow corner by 0.121 ns (from 1.138 to
 10 ps of the layout.
 
 ``make tile-clock-pin`` rewrites the file from build/pasni_cvt/final.odb and
-its extraction with the slowest of the four pins at each corner, after which
-the tile's views and the top must be built again. The committed figures
-predate the target. They are the slowest pins of run ``clean-signoff``,
-rounded up. ``make check-tile-clock-pins-bad`` raises the slow figure by
+its extraction with the midpoint between the fastest and the slowest of the
+four pins at each corner, after which the tile's views and the top must be
+built again. One view serves four tiles, and the midpoint keeps each within
+half their spread. Until run ``outline-2`` the file took the slowest pin; that
+run's pins spread over 0.031 ns at the slow corner (0.123 ns on the west
+tiles, 0.154 ns on the east ones), which no slowest figure covers within
+0.02 ns. The committed figures are the midpoints of ``outline-2``. ``make check-tile-clock-pins-bad`` raises the slow figure by
 0.05 ns and must fail at all four pins.
-=======
+
+Hand-off constraints
+--------------------
+
 The hand-off check fails on any error or warning of the stand-alone session,
 on a file that it opens outside the copied folder and the kit's Liberty (the
 session is traced with strace), and on a port delay more than 1 ps from the
