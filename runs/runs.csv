@@ -35,3 +35,9 @@ clock-trees-3,2026-12-24,hough_tile,routed,0.469,0.000,0.103,0,0,517767
 clock-trees-3,2026-12-24,pasni_cvt,routed,-0.097,-0.097,0.053,0,0,5416303
 release-1.1,2026-12-24,hough_tile,signoff,0.264,0.000,0.128,0,0,538639
 release-1.1,2026-12-24,pasni_cvt,signoff,0.073,0.000,0.050,0,0,5578318
+outline-1,2026-12-24,hough_tile,routed,0.469,0.000,0.103,0,0,517767
+outline-1,2026-12-24,pasni_cvt,routed,0.442,0.000,0.051,0,0,5416303
+outline-2,2026-12-24,hough_tile,signoff,0.417,0.000,0.105,0,0,517767
+outline-2,2026-12-24,pasni_cvt,signoff,0.481,0.000,0.052,0,0,5416303
+outline-3,2026-12-24,hough_tile,signoff,0.417,0.000,0.105,0,0,517767
+outline-3,2026-12-24,pasni_cvt,signoff,0.481,0.000,0.052,0,0,5416303
