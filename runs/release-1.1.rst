@@ -129,9 +129,37 @@ Release 1.1's worst hold in sign-off is +0.050 ns at the fast corner, and
 the flat check's worst hold at the fast corner is at an SRAM input too
 (+0.050 ns, ``u_registers.u_bridge.access_data[16]`` into the geometry table's ``A_DIN[16]``). The margin rose, so no change was made for it.
 
-Not run
--------
+Checks finished after this record
+---------------------------------
 
-``make drc-extra`` (the kit's maximum rule set and latch-up rules) was not run
-on the release 1.1 GDS. It takes about 2 hours 40 minutes on the top, and the
-release ended too late in the session for it. The release 1.0 GDS passed it.
+The own checks that had not ended, and ``make drc-extra``, were run later on
+the same clone and build (run ``release-1.1-rest``), with the routed files of
+the release:
+
+::
+
+   Ant.b_Metal3: 4 markers
+   Ant.b_Metal4: 4 markers
+   Ant.b_Metal5: 4 markers
+   Ant.b_TopMetal1: 4 markers
+   Ant.b_TopMetal2: 4 markers
+   strict antenna deck: 20 markers
+   check-antenna failed: pasni_cvt
+   diode_on_metal3: strict deck failed as it must, exit 1, 6 markers
+   mutant24 passed
+   mutant102 passed
+   check-handoff pasni_cvt: pass
+   outside_source: the check failed as it must
+
+The strict antenna deck fails release 1.1's top. The markers are the gate
+shapes of one hold delay cell beside the ``hit_y[1]`` pin in each of
+``u_tile1`` and ``u_tile3``, with a cumulative ratio of 304 against the kit's
+200. The tile's input diode on that net had been left 18 um from the pin,
+reached only through Metal4, so the top's Metal3 wire to the pin counted
+against the delay cell's gate alone. The tile's strict deck alone found 0
+markers, because it cannot see the top's wire. Release 1.1.1 mends it
+(runs/outline.rst).
+
+``make drc-extra`` on the release 1.1 GDS passed (``PASS  drc  3 of 3 items
+passed, 10495 s``), with 0 errors in every part of the maximum rule set. The
+latch-up part alone took 2 hours 51 minutes on one core.
