@@ -6,18 +6,24 @@ one hardened macro, ``pasni_cvt``, built for IHP SG13G2 at 133 MHz. The macro
 holds four instances of the hardened Hough tile (``hough_tile``) in a 2 by 2
 block in its middle, five SRAMs and the top's own logic. It takes hits on two
 links and clusters on a third from the west, sends its decisions east, and is
-configured through a byte-wide register ring on the south edge. Both levels
-are signed off (SIGNOFF PASS) in run ``release-1.1``, on the layouts that
-the flow of tag ``v1.1`` builds (runs/release-1.1.rst). The tile's sign-off
-passes 28 checks and the top's 30.
+configured through a byte-wide register ring on the south edge.
 
-Release 1.1 rebuilt the clock trees of both levels and kept release 1.0's
-outlines, pins and grids. Figures of the clocks, timing and power below come
-from the release-1.1 reports and checks. Figures of the outline, pins and
-supply grid were measured on the closure databases of release 1.0 and are
-the same on the release-1.1 databases. Ports, registers and link
-protocols are given in the interface document, and the arithmetic, floorplan
-and clocking in the specification.
+Both levels are signed off (SIGNOFF PASS) in run ``release-1.1.1``, on the
+layouts that the flow of tag ``v1.1.1`` builds (runs/release-1.1.1.rst).
+
+The layouts are those of run ``outline-3``, which release 1.1.1 (tag
+``v1.1.1``) rebuilds. The figures below come from run ``outline-3`` and its
+sign-off reports wherever no other run is named. The tile's sign-off passes
+28 checks and the top's 30.
+
+In run ``outline-3`` the tile's outline follows from the growth measured on
+the routed tile of release 1.1, so the tile and the top are smaller than in
+releases 1.0 and 1.1, and the top's pins, macros and supply straps have
+moved. The top's placement also fixes four registers of the cluster link (its
+ready register and the state that ready is computed from) beside the
+``cluster_valid`` pin (the specification, section Outlines). Ports, registers
+and link protocols are given in the interface document, and the arithmetic,
+floorplan and clocking in the specification.
 
 Outline
 -------
@@ -29,23 +35,24 @@ the measured growth to the routed database and divided by the utilization
 target. The tiles and SRAMs count as macros at the top. The top's core is
 twice as wide as it is tall, and the core is snapped to whole rows and sites.
 
-=============================  =====================  =====================
+=============================  =====================  ======================
 Item                           ``hough_tile``         ``pasni_cvt``
-=============================  =====================  =====================
-Die                            733.92 x 733.92 um     3330.17 x 1675.085 um
-Die area                       538,639 um2            5,578,318 um2
-Core                           723.36 x 718.20 um     3310.08 x 1651.86 um
+=============================  =====================  ======================
+Die                            719.56 x 719.56 um     3281.305 x 1650.655 um
+Die area                       517,767 um2            5,416,303 um2
+Core                           708.96 x 706.86 um     3261.12 x 1629.18 um
 Margin round the core          5 um                   10 um
 Utilization target             58%                    52%, tiles and SRAMs
                                                       included
-Utilization reached            58.1%                  52.2%
-Growth to the routed database  1.12                   1.28
+Utilization reached            57.7%                  51.9%
+Growth to the routed database  1.076                  1.28
 Die area goal (limits file)    at most 540,000 um2    at most 5,590,000 um2
-=============================  =====================  =====================
+=============================  =====================  ======================
 
-The die sizes, areas and utilizations are those of the closure sign-off
-reports. The top's core runs from (10.08, 11.34) to
-(3320.16, 1663.20) um in the macro's own coordinates, origin at the lower left
+The die sizes, areas and utilizations are those of the sign-off reports of
+run ``outline-3``, and ``make check-clocks`` gives the same utilizations on
+its databases. The top's core runs from (10.08, 11.34) to
+(3271.20, 1640.52) um in the macro's own coordinates, origin at the lower left
 corner and orientation R0. The tiles inside it are placed R0 in the south row and MX in the north row, so that all
 their pins, which are on each tile's north edge, face the channel between the
 rows.
@@ -60,23 +67,23 @@ placed at least four routing tracks apart, on Metal3 at the west and east
 edges and on Metal2 at the south edge. No signal pin lies on the north edge.
 Every pin is a rectangle of 0.20 by 0.72 um that touches the die edge and
 reaches 0.72 um into the die. The positions below are measured on the
-closure databases (build/pasni_cvt/final.odb), in um from the lower left
-corner. They are the same as in run ``clean-signoff``.
+database of run ``outline-3`` (build/pasni_cvt/final.odb), in um from the
+lower left corner.
 
-=================================  =====  =======  ==========  ======================
+=================================  =====  =======  ==========  =======================
 Ports                              Edge   Layer    Region      Pin centres
-=================================  =====  =======  ==========  ======================
-``hit0_*``, ``hit1_*``,            west   Metal3   25% to 75%  y = 761.04 to 1254.96
+=================================  =====  =======  ==========  =======================
+``hit0_*``, ``hit1_*``,            west   Metal3   25% to 75%  y = 747.60 to 1236.48
 ``cluster_*``                                      of height
-``decision_*``                     east   Metal3   25% to 75%  y = 809.76 to 865.20
+``decision_*``                     east   Metal3   25% to 75%  y = 798.00 to 853.44
                                                    of height
-``ring_*`` (``ring_clk`` and       south  Metal2   5% to 25%   x = 794.88 to 831.36
+``ring_*`` (``ring_clk`` and       south  Metal2   5% to 25%   x = 783.36 to 819.84
 ``ring_rst_n`` included)                           of width
-``scan_*``                         south  Metal2   30% to 45%  x = 1000.32 to 1497.60
+``scan_*``                         south  Metal2   30% to 45%  x = 984.96 to 1476.48
                                                    of width
-``core_clk``, ``core_rst_n``       south  Metal2   48% to 52%  x = 1666.56 and 1664.64
+``core_clk``, ``core_rst_n``       south  Metal2   48% to 52%  x = 1639.68 and 1641.60
                                                    of width
-=================================  =====  =======  ==========  ======================
+=================================  =====  =======  ==========  =======================
 
 The exact place of every bit is in the macro's LEF and in
 build/pasni_cvt/final.def.
@@ -92,36 +99,38 @@ flow/pasni_cvt/settings.tcl) ties the Metal1 rails up to TopMetal1 straps and
 those to TopMetal2 straps. Metal5 straps over the SRAMs cross their Metal4
 supply pins, and the TopMetal1 straps cross the tiles' Metal5 straps, which
 are the tiles' supply pins. The TopMetal2 straps are the block's supply pins
-(``VDD`` and ``VSS``). The figures below are measured on the closure
-databases, and they are the same as in run ``clean-signoff``.
+(``VDD`` and ``VSS``). The figures below are measured on the top's database
+of run ``outline-3``.
 
 =========  ==========  =========  =====  ======  =========  ===================================
 Layer      Direction   Net        Count  Width   Pitch      Centres
 =========  ==========  =========  =====  ======  =========  ===================================
 TopMetal2  horizontal  ``VSS``    22     2.2 um  75.6 um    y = 24.94 + 75.6 k um, k = 0 to 21
-TopMetal2  horizontal  ``VDD``    22     2.2 um  75.6 um    y = 62.74 + 75.6 k um, k = 0 to 21
-TopMetal1  vertical    ``VSS``    44     2.2 um  75.6 um    x = 23.68 + 75.6 k um, k = 0 to 43
-TopMetal1  vertical    ``VDD``    44     2.2 um  75.6 um    x = 61.48 + 75.6 k um, k = 0 to 43
+TopMetal2  horizontal  ``VDD``    21     2.2 um  75.6 um    y = 62.74 + 75.6 k um, k = 0 to 20
+TopMetal1  vertical    ``VSS``    43     2.2 um  75.6 um    x = 23.68 + 75.6 k um, k = 0 to 42
+TopMetal1  vertical    ``VDD``    43     2.2 um  75.6 um    x = 61.48 + 75.6 k um, k = 0 to 42
 =========  ==========  =========  =====  ======  =========  ===================================
 
 Each net's straps are 75.6 um apart, and each ``VDD`` strap lies 37.8 um
-above a ``VSS`` strap. Every TopMetal2 strap runs the full width of the core,
-from x = 10.08 um to x = 3320.16 um, so it stops 10.08 um short of the west die
-edge and 10.01 um short of the east. The TopMetal1 straps are no pins. They
-are listed because they cover the block's whole area on TopMetal1 too.
+above a ``VSS`` strap. The northernmost TopMetal2 strap is a ``VSS`` strap,
+so ``VSS`` has one TopMetal2 strap more than ``VDD``. Every TopMetal2 strap
+runs the full width of the core, from x = 10.08 um to x = 3271.20 um, so it
+stops 10.08 um short of the west die edge and 10.105 um short of the east.
+The TopMetal1 straps are no pins. They are listed because they cover the
+block's whole area on TopMetal1 too.
 
 TopMetal2 is the top metal of the kit, so the chip's grid cannot reach the
 straps from above. They are reached at the block's west and east ends, where
 the chip's TopMetal2 continues each strap at the same height and width across
-the margin to the chip's own grid. Every one of the 44 straps must be joined,
+the margin to the chip's own grid. Every one of the 43 straps must be joined,
 because the top's IR-drop analysis held each of them at the ideal supply over
 its whole length.
 
-Sign-off's power check in run ``release-1.1`` gives 47.96 mW for the whole
+Sign-off's power check in run ``outline-3`` gives 48.23 mW for the whole
 block (typical corner, functional mode, the bench run ``test=workload``), of
-which the top's own clock network takes 5.52 mW and the SRAMs and tiles
-36.13 mW. The tile's own sign-off gives 8.96 mW for one tile on the
-same run. Release 1.0 drew 69.59 mW.
+which the top's own clock network takes 5.63 mW and the SRAMs and tiles
+36.28 mW. The tile's own sign-off gives 9.00 mW for one tile on the same
+bench run. Release 1.0 drew 69.59 mW and release 1.1 47.96 mW.
 
 IR-drop shares
 ~~~~~~~~~~~~~~
@@ -130,16 +139,17 @@ Static IR drop is shared between the levels, whose drops add (the
 specification, section Outlines). The tile's limits file
 (signoff/hough_tile.limits.toml) gives it 2.0% of the supply and the top's
 (signoff/pasni_cvt.limits.toml) gives the top 1.0%, together the 3% per rail
-that the specification allows. The measured drops of run ``closure`` are far
-below their shares.
+that the specification allows. The measured drops of run ``outline-3`` are
+far below their shares.
 
 ==============  =====  ==================  ==================  ==========================================
 Level           Share  ``VDD`` drop        ``VSS`` drop        Supplies held ideal at
 ==============  =====  ==================  ==================  ==========================================
-``hough_tile``  2.0%   0.0715% (0.858 mV)  0.0595% (0.714 mV)  the 162 ``VDD`` and 180 ``VSS`` points
+``hough_tile``  2.0%   0.0749% (0.899 mV)  0.0599% (0.719 mV)  the 153 ``VDD`` and 180 ``VSS`` points
                                                                where the top's TopMetal1 straps cross
                                                                the tile's Metal5 straps in ``u_tile0``
-``pasni_cvt``   1.0%   0.109% (1.31 mV)    0.186% (2.23 mV)    the 22 TopMetal2 straps of each net
+``pasni_cvt``   1.0%   0.132% (1.59 mV)    0.0863% (1.04 mV)   the 21 ``VDD`` and 22 ``VSS`` TopMetal2
+                                                               straps
 ==============  =====  ==================  ==================  ==========================================
 
 The two shares use up the 3%, and no share is set aside for the chip. Because
@@ -157,9 +167,9 @@ Clock pins
 Pin           Place                       Functional mode     Shift mode
 ============  ==========================  ==================  ==========================
 ``core_clk``  south edge, Metal2,         133 MHz (7.5 ns)    40 ns
-              x = 1666.56 um
+              x = 1639.68 um
 ``ring_clk``  south edge, Metal2,         20 MHz (50 ns),     40 ns, with no fixed phase
-              x = 794.88 um               asynchronous to     to ``core_clk``
+              x = 783.36 um               asynchronous to     to ``core_clk``
                                           ``core_clk``
 ============  ==========================  ==================  ==========================
 
@@ -177,39 +187,43 @@ registers, not from the clock pins, so the chip's tree must deliver the clock
 to each clock pin early by the insertion delay of this table. The figures are
 the late arrival of the rising edge at each clock pin of a register or SRAM,
 counted from the edge at the block's clock pin, with the SDC's late derate of
-1.05, as ``make check-clocks`` prints them on the release-1.1 databases
-(build/pasni_cvt/final.spef scaled to the corner as in flow/scaled_spef.tcl).
-The tiles' registers are seen through the tile's Liberty view: the arrival at
-the tile's clock pin plus the view's clock tree path. The slow corner is
-1.08 V and 125 C, the fast corner 1.32 V and -40 C (the SRAMs' fast view is
-characterized at -55 C).
+1.05, as ``make check-clocks`` prints them on the databases of run
+``outline-3`` (build/pasni_cvt/final.spef scaled to the corner as in
+flow/scaled_spef.tcl). The tiles' registers are seen through the tile's
+Liberty view: the arrival at the tile's clock pin plus the view's clock tree
+path. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C
+(the SRAMs' fast view is characterized at -55 C).
 
 ==================  ================  ======  ==============  =====  ==============  =====
 Clock               Sinks             Count   Slow range      Slow   Fast range      Fast
                                                               mean                   mean
 ==================  ================  ======  ==============  =====  ==============  =====
-``core_clk``        top's registers   2,365   2.160 to 2.456  2.295  0.925 to 1.042  0.980
-``core_clk``        SRAM clock pins   7       2.183 to 2.244  2.214  0.938 to 0.969  0.952
-``core_clk``        tiles' registers  8,700   2.236 to 2.471  2.353  0.927 to 0.999  0.963
-``ring_clk``        registers         277     0.659 to 0.741  0.713  0.271 to 0.304  0.293
+``core_clk``        top's registers   2,365   2.195 to 2.568  2.374  0.937 to 1.086  1.010
+``core_clk``        SRAM clock pins   7       2.292 to 2.368  2.340  0.977 to 1.014  1.000
+``core_clk``        tiles' registers  8,700   2.297 to 2.601  2.449  0.940 to 1.059  1.000
+``ring_clk``        registers         277     0.700 to 0.790  0.757  0.287 to 0.324  0.312
 ==================  ================  ======  ==============  =====  ==============  =====
 
 All figures are in ns. Sign-off reports mean arrivals over the top's own
-registers of 2.186, 1.375 and 0.933 ns for ``core_clk`` and 0.679, 0.422 and 0.279 ns for
-``ring_clk`` at the slow, typical and fast corners, taken midway between the
-early and the late arrival. The flat check (``make check-flat``), which reads
-the tile's netlist into the four instances, places the tiles' registers at
-2.234 to 2.464 ns at the slow corner, against 2.160 to 2.456 ns for the top's own.
+registers of 2.261, 1.421 and 0.962 ns for ``core_clk`` and 0.721, 0.450 and
+0.297 ns for ``ring_clk`` at the slow, typical and fast corners, taken midway
+between the early and the late arrival. The flat check (``make check-flat``),
+which reads the tile's netlist into the four instances, places the tiles'
+registers at 2.289 to 2.608 ns at the slow corner, against 2.195 to 2.568 ns
+for the top's own.
 
-The tile's Liberty views are written with the edge that the top gives the
-tile's clock pin, 0.154, 0.102 and 0.073 ns at the slow, typical and fast corners, as
-flow/tile_clock_pin.tcl holds it (written by ``make tile-clock-pin`` from a
-routed top). ``make check-tile-clock-pins`` measured 0.141 to 0.151 ns slow, 0.093 to 0.104 ns typical, 0.066 to 0.078 ns fast on the
-release-1.1 top, within its tolerance of 0.02 ns.
+The tile's Liberty views assume an edge of 0.138, 0.093 and 0.068 ns at the
+tile's clock pin at the slow, typical and fast corners, as
+flow/tile_clock_pin.tcl holds it. These are the midpoints between the fastest
+and the slowest of the four tiles' edges on the routed top of run
+``outline-2``, written by ``make tile-clock-pin``.
+``make check-tile-clock-pins`` measured 0.123 to 0.154 ns at the slow corner,
+0.081 to 0.105 ns at the typical and 0.058 to 0.078 ns at the fast corner on
+the top of run ``outline-3``, within its tolerance of 0.02 ns.
 
 Sign-off's clock checks pass at every corner. At the slow corner the registers
-on port paths lie within 0.118 ns of the ``core_clk`` mean (limit 0.5
-ns), in run ``release-1.1``.
+on port paths lie within 0.150 ns of the ``core_clk`` mean (limit 0.5
+ns), in run ``outline-3``.
 
 Port budgets
 ------------
@@ -253,8 +267,8 @@ port.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF, in both modes. The clock pins are driven by an sg13g2_buf_8.
 With these budgets the block's worst slack over both modes and all three
-corners is +0.073 ns for setup (slow corner) and +0.050 ns for hold (fast
-corner, at an SRAM input), in run ``release-1.1``.
+corners is +0.481 ns for setup (slow corner) and +0.052 ns for hold (fast
+corner, at a data input of a cluster buffer SRAM), in run ``outline-3``.
 
 The functional SDC holds ``scan_en`` and ``scan_mode`` low, and the chip must
 keep them low in functional operation. The reset pins are bounded to 7.5 ns
@@ -291,7 +305,7 @@ Test
 Every flop is a scan flop, and each chain holds the flops of one clock domain.
 Chains 0 to 7 are the tiles' chains, passed through the top's pins. The
 lengths come from build/pasni_cvt/reports/scan_chains.tsv and
-build/hough_tile/reports/scan_chains.tsv of run ``closure``.
+build/hough_tile/reports/scan_chains.tsv of run ``outline-3``.
 
 =======  ======================================  ============  =====  ==============================
 Chain    Pins                                    Clock         Flops  Part
@@ -313,7 +327,7 @@ chains and the test enable of every clock gate. ``scan_mode`` bypasses both
 reset synchronizers and holds every SRAM's enables low, so the memories are
 neither read nor written in test mode. The project's scan shift simulation
 (``make check-scan``) flushed every chain at its planned length on the
-closure databases.
+netlists of run ``outline-3``.
 
 Sign-off times the ``func`` and ``shift`` modes only. A capture cycle with
 ``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
@@ -394,22 +408,25 @@ load of 256 entries was not measured.
 Antenna protection
 ------------------
 
-A diode (sg13g2_antennanp) is placed beside every signal input pin of each
-level before global routing (flow/groute.tcl), because the wires outside a
-level reach the gates behind its pins while the level's own antenna check
-cannot see them. The clock pins are left out, and each drives a clock buffer
-directly. The top also places a diode beside each gate that a tile output
-drives (``before_global_route`` of flow/pasni_cvt/settings.tcl). The router's
+A diode (sg13g2_antennanp) is placed on the net of every signal input pin of
+each level (flow/groute.tcl), because the wires outside a level reach the
+gates behind its pins while the level's own antenna check cannot see them.
+The diode is placed beside the pin before global routing, and after hold
+repair it is moved beside the gate on the pin's net that lies nearest the
+pin, so that a delay cell put there by hold repair is protected too. The
+clock pins are left out, and each drives a clock buffer directly. The top
+also places a diode beside each gate that a tile output drives
+(``before_global_route`` of flow/pasni_cvt/settings.tcl). The router's
 antenna repair adds diodes where a route needs one. The counts below are
-measured on the closure databases.
+measured on the databases of run ``outline-3``.
 
 ======================================  ==============  =============
 Diodes                                  ``hough_tile``  ``pasni_cvt``
 ======================================  ==============  =============
-Beside the input pins                   29              124
+On the input pins' nets                 29              124
 Beside the gates that a tile output     n/a             164
 drives
-Added by antenna repair                 48              154
+Added by antenna repair                 27              127
 ======================================  ==============  =============
 
 The LEF of each level, in the views and in the hand-off
@@ -423,14 +440,14 @@ with flow/antenna_lef.tcl (the specification, section Antenna areas of the
 abstracts). Neither figure names a layer, so a router and an antenna check
 count them from the pin's layer up.
 
-The top's sign-off in run ``closure`` read the tile's LEF with these figures,
+The top's sign-off in run ``outline-3`` read the tile's LEF with these figures,
 and its antenna check carries no note of unchecked pins. In run
 ``clean-signoff`` the tile's LEF had no antenna figures, and that check noted
 the inputs of ``hough_tile`` as not checked for want of ``ANTENNAGATEAREA``.
 Sign-off's antenna check found no net over a rule on either level in run
-``closure``. The kit's deck without credit for diodes that only a higher
+``outline-3``. The kit's deck without credit for diodes that only a higher
 metal reaches (``make check-antenna``) gave 0 markers on both levels in run
-``clean-signoff``. Its result on the closure layouts is not yet recorded.
+``clean-signoff``, and again on the layouts of run ``outline-3``.
 
 Keep-outs, fill and density
 ---------------------------
@@ -446,10 +463,22 @@ the macro is for the chip's own rules to decide.
 DRC and LVS ran on the block alone, with the kit's SRAMs and the tiles
 (checked in the tile's own run) as black boxes. Spacing between the block's edge
 shapes and the chip's is therefore checked only by the chip's DRC. Sign-off's
-DRC in run ``release-1.1`` ran the kit's main rules with 0 markers on both
-levels. The kit's extra DRC rules (maximum rule set and latch-up,
-``make drc-extra``) passed with 0 markers in every part on the top's GDS of
-release 1.0 (runs/closure.rst), and were not run on the release 1.1 GDS.
+DRC in run ``outline-3`` ran the kit's main rules with 0 markers on both
+levels, and the tile's sign-off also ran the kit's extra rules (parts extra0
+to extra5), with 0 markers.
+
+On the top's GDS of release 1.1.1, ``make drc-extra`` (run ``outline-3``,
+the same GDS) had passed the front, back and well tables and four of the six
+parts of the maximum rule set with 0 markers when these notes were written.
+Part extra0 and the latch-up part (extra4) had not ended. Their result is in
+the run record of release 1.1.1.
+
+The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)
+passed with 0 markers in every part on the top's GDS of release 1.0 (run
+record Release 1.0, section The kit's extra DRC rules). On the top's GDS of
+release 1.1 they also passed with 0 markers in every part, the latch-up part
+(extra4, rules LU.c and LU.c1) included, which ran for 2 hours 51 minutes on
+one thread.
 
 The block holds filler cells (sg13g2_fill_1 and sg13g2_fill_2) but no metal
 fill, and its sign-off does not judge density. Metal fill and the density
@@ -567,7 +596,8 @@ arrival or an output's required time differs by more than 1 ps.
 
 The figures below were measured on the release 1.0 layouts (run
 ``handoff-constraints``, whose GDS files have the sha256 of run
-``release-1.0``). Both modes share them.
+``release-1.0``), and were not measured again on the layouts of run
+``outline-3``. Both modes share them.
 
 ==============  ======  ============  ==========================================================  ======  ======
 Level           Corner  Clock         Register (clock pin ``CLK``)                                Early   Late

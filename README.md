@@ -11,121 +11,119 @@ the top (`pasni_cvt`, with its four tiles and five SRAMs).
 
 ![routed top, with the core clock tree in cyan and the ring clock tree in magenta](runs/pictures/pasni_cvt_routed.png)
 
-**Release 1.1 is signed off at both levels** (run `release-1.1`,
-runs/release-1.1.rst, tag `v1.1`). It keeps release 1.0's RTL, testbench and
-floorplan and rebuilds the clock trees of both levels, which takes the block's
-power from 69.59 mW to 47.96 mW (31% less). From a clean checkout,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both levels and ended
-SIGNOFF PASS on the tile and on the top. One own check misses its target: the
-tile's utilization is 55.7% against 58% within 2 points, because its smaller
-clock tree left the outline of release 1.0 a little large (What is open, item
-1). The top's configuration leaves out the kit's extra DRC rules (maximum rule
-set, latch-up), as the command allows above 10,000 cells, and they were not run
-on the release 1.1 GDS. Density is not judged, and the layouts carry no metal
-fill.
+**Release 1.1.1 is signed off at both levels** (run `release-1.1.1`,
+runs/release-1.1.1.rst, tag `v1.1.1`). It is release 1.1 with the tile's
+outline brought to its utilization target and two flow fixes that the smaller
+outline needed (runs/outline.rst). Release 1.1 (tag `v1.1`) rebuilt the clock
+trees of both levels and took the block's power from 69.59 mW to 47.96 mW, but
+its tile filled 55.7% of the outline of release 1.0 against 58% within 2
+points, and its top failed the strict antenna deck of `make check-antenna` at
+two tiles' `hit_y[1]` pins. Release 1.1.1 draws 48.23 mW. From a clean
+checkout, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both levels
+and ended SIGNOFF PASS on the tile and on the top.
+
+The release run's sign-off ended `SIGNOFF PASS hough_tile: 29 passed` and
+`SIGNOFF PASS pasni_cvt: 31 passed`, both with `"release": true`, on GDS files
+with the sha256 of run `outline-3`. The kit's extra DRC rules and the own
+checks are reported in runs/release-1.1.1.rst.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` (version 1.6d) in run `release-1.1`
-(runs/release-1.1.rst, runs/signoff.csv) at commit 0a6041f (tag `v1.1`), on the RTL
-frozen at fd6894c. The other figures name their run.
+Sign-off figures are from `signoff run` (version 1.6d) in run `outline-3`
+(runs/outline.rst, runs/signoff.csv) at commit 81d2633, whose layouts the
+release run rebuilt, on the RTL frozen at fd6894c. The other figures name
+their run.
 
 | Target | Tile | Top |
 | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
-| Setup at 1.08 V, 125 C, with 5% OCV and 0.2 ns uncertainty, every mode and corner | +0.264 ns | +0.073 ns |
-| Hold at 1.32 V, -40 C, with 50 ps uncertainty | +0.128 ns | +0.050 ns |
-| Outline goal on die area | 538,639 of at most 540,000 um2 | 5,578,318 of at most 5,590,000 um2 |
-| Utilization 58% tile, 52% top, within 2 points | **55.7%, missed** (`make check-clocks`) | 52.0%, tiles and SRAMs included |
-| Port budgets (hits 3.4 ns, clusters 4.1 ns, decision 3.0 ns, ring and scan 40%) | tile budgets from the channel, met; port skew 0.117 ns | met in both modes; port skew 0.118 ns |
-| Static IR drop, 2.0% tile share, 1.0% top share | 0.062% | 0.108% |
-| DRC and LVS (IHP decks, no waiver) | 0 markers, LVS passes | 0 markers with the main rules, LVS 13 of 13; extra rules not run |
+| Sign-off verdict | SIGNOFF PASS, 29 checks (run `release-1.1.1`) | SIGNOFF PASS, 31 checks (run `release-1.1.1`) |
+| Setup at 1.08 V, 125 C, with 5% OCV and 0.2 ns uncertainty, every mode and corner | +0.417 ns | +0.481 ns |
+| Hold at 1.32 V, -40 C, with 50 ps uncertainty | +0.105 ns | +0.052 ns |
+| Outline goal on die area | 517,767 of at most 540,000 um2 | 5,416,303 of at most 5,590,000 um2 |
+| Utilization 58% tile, 52% top, within 2 points | 57.7% (`make check-clocks`) | 51.9%, tiles and SRAMs included |
+| Port budgets (hits 3.4 ns, clusters 4.1 ns, decision 3.0 ns, ring and scan 40%) | tile budgets from the channel, met; port skew 0.135 ns | met in both modes; port skew 0.150 ns |
+| Static IR drop, 2.0% tile share, 1.0% top share | passes (doc/integration.rst) | passes (doc/integration.rst) |
+| DRC and LVS (IHP decks, no waiver) | 0 markers, LVS passes | 0 markers with the main rules, LVS 13 of 13; extra rules in runs/release-1.1.1.rst |
 | Routing layers, router violations | Metal1 to Metal4, 0 | Metal1 to Metal5, 0 |
-| Clock skew between registers that a path joins, whole block flat (own limit 0.30 ns) | inside the top's figure | 0.270 ns slow, 0.092 ns fast (`make check-flat`); spread over every register 0.304 ns, reported |
-| Clock slew at the typical corner (150 ps) | 119 ps | 103 ps |
+| Clock skew between registers that a path joins, whole block flat (own limit 0.30 ns) | inside the top's figure | 0.295 ns slow, 0.113 ns fast (`make check-flat`) |
+| Clock slew at the typical corner (150 ps) | 123 ps | 103 ps |
 | 192-hit events in 200 cycles | 200 cycles (bench run `test=workload`) | same bench |
 | Latency at most 90 cycles | 76 cycles | same bench |
-| Power, typical corner, workload | 8.96 mW | 47.96 mW, target at most 56.0 mW |
+| Power, typical corner, workload | 9.00 mW | 48.23 mW, target at most 56.0 mW |
 | Coverage, 90% of lines and branches | 100% and 100% | 99.8% and 99.2% |
 | Mutants, 85% of all and 70% of control | 30 of 30 and 20 of 20 | 29 of 30 and 18 of 20 (doc/verification.rst) |
 | Gate-level netlists bit-exact on the workload | passes | 24 of 24 |
-| Own checks (`make checks`, doc/verification.rst) | all pass but the utilization above | all that ended pass but the tile's utilization (runs/release-1.1.rst) |
+| Own checks (`make checks`, doc/verification.rst) | pass (runs/release-1.1.1.rst) | pass (runs/release-1.1.1.rst) |
 
-## Release 1.1 against release 1.0
+## Releases 1.0, 1.1 and 1.1.1
 
-Release 1.1 changes the clock trees of both levels, and nothing of the RTL,
-the testbench or the floorplan. Power is sign-off's power check on the bench
+Release 1.1 changed the clock trees of both levels, and nothing of the RTL,
+the testbench or the floorplan. Release 1.1.1 changes the tile's outline and
+the top's placement and diodes. Power is sign-off's power check on the bench
 run `test=workload`, in the functional mode at the typical corner. The top's
 figure holds its four tiles, each at its own run's power.
 
-| Figure | Tile 1.0 | Tile 1.1 | Top 1.0 | Top 1.1 |
-| --- | --- | --- | --- | --- |
-| `power_mw` | 13.43 | 8.96 | 69.59 | 47.96 |
-| `clock_power_mw` (the level's own cells) | 6.50 | 2.17 | 9.18 | 5.52 |
-| `sequential_power_mw` | 6.27 | 6.13 | 5.93 | 5.85 |
-| Clock buffers | 577 | 295 | 746 | 749 |
-| Clock delay buffers | 0 | 0 | 498 | 220 |
-| Dummy loads | 161 | 0 | 323 | 0 |
-| Hold delay cells | 28 | 24 | 457 | 482 |
-| Insertion delay, slow corner (sign-off's mean) | 1.386 ns | 1.216 ns | 2.377 ns | 2.186 ns |
-| Skew, slow corner (sign-off's `clock_skew_ns`) | 0.234 ns | 0.219 ns | 0.239 ns | 0.282 ns |
-| Setup | +0.374 ns | +0.264 ns | +0.156 ns | +0.073 ns |
-| Hold | +0.101 ns | +0.128 ns | +0.021 ns | +0.050 ns |
+| Figure | Tile 1.0 | Tile 1.1 | Tile 1.1.1 | Top 1.0 | Top 1.1 | Top 1.1.1 |
+| --- | --- | --- | --- | --- | --- | --- |
+| `power_mw` | 13.43 | 8.96 | 9.00 | 69.59 | 47.96 | 48.23 |
+| `clock_power_mw` (the level's own cells) | 6.50 | 2.17 | 2.21 | 9.18 | 5.52 | 5.63 |
+| `sequential_power_mw` | 6.27 | 6.13 | 6.12 | 5.93 | 5.85 | 5.85 |
+| Clock buffers | 577 | 295 | 295 | 746 | 749 | 733 |
+| Clock delay buffers | 0 | 0 | 0 | 498 | 220 | 313 |
+| Dummy loads | 161 | 0 | 0 | 323 | 0 | 0 |
+| Hold delay cells | 28 | 24 | 24 | 457 | 482 | 532 |
+| Insertion delay, slow corner (sign-off's mean) | 1.386 ns | 1.216 ns | 1.239 ns | 2.377 ns | 2.186 ns | 2.261 ns |
+| Skew, slow corner (sign-off's `clock_skew_ns`) | 0.234 ns | 0.219 ns | 0.248 ns | 0.239 ns | 0.282 ns | 0.355 ns |
+| Setup | +0.374 ns | +0.264 ns | +0.417 ns | +0.156 ns | +0.073 ns | +0.481 ns |
+| Hold | +0.101 ns | +0.128 ns | +0.105 ns | +0.021 ns | +0.050 ns | +0.052 ns |
 
 Release 1.0's figures are from its own record and from sign-off runs of a
 rebuild of commit 9d6ddb1, whose GDS files have the release's sha256
-(runs/release-1.1.rst).
+(runs/release-1.1.rst). Release 1.1.1's cell counts are by role in the final
+databases (flow/tree_report.tcl on final.odb).
 
-The tile's tree is now built by script from the bit-slice grid, with full
-leaves on the smallest buffer that meets the slew target and the counter-group
-gates beside their groups. The top's tree keeps its trunk, loses its dummy
-loads, takes the smallest leaf buffers, and brings its groups into a window
-around the tiles' registers instead of aligning each to the latest. The
-specification (section Clock trees) gives the plan, and runs/release-1.1.rst
-the figures of each level.
+The tile's tree is built by script from the bit-slice grid, with full leaves
+on the smallest buffer that meets the slew target and the counter-group gates
+beside their groups. The top's tree keeps its trunk, has no dummy loads, takes
+the smallest leaf buffers, and brings its groups into a window around the
+tiles' registers instead of aligning each to the latest. The specification
+(section Clock trees) gives the plan, and runs/release-1.1.rst the figures of
+each level. In release 1.1.1 the tile is 719.56 um square instead of 733.92
+um, and the top places the cluster link's ready register and its state beside
+the `cluster_valid` pin (the specification, section Outlines).
 
 ## What is open
 
-1. The tile's utilization is 55.7%, against 58% within 2 points, and
-   `make check-clocks` fails on it. The scripted tree has 12,500 um2 less cell
-   area than the stock tree, and the tile's outline still follows from the old
-   growth factor (1.12). An outline from the new growth (1.076, 57.7%) was
-   routed in run `clock-trees-3` (runs/clock-trees.rst), but the top built
-   around the smaller tiles missed setup by 0.097 ns on the cluster link's
-   `cluster_valid` to `cluster_ready` path, so the release keeps release 1.0's
-   outline.
-2. The cluster link's valid reaches `cluster_ready` across the horizontal
-   channel on one 1.7 mm wire with no room for a repeater (1.07 ns at the
-   slow corner). Its slack depends on where the routed clock balancing leaves
-   that register: +0.073 ns in the release, -0.097 ns in `clock-trees-3`.
-3. The kit's extra DRC rules (maximum rule set, latch-up) were not run on the
-   release 1.1 GDS; they take about 2 hours 40 minutes on the top. The main
-   rules pass with 0 markers in the sign-off run.
+1. The top's flat path skew is 0.295 ns at the slow corner against the
+   project's own limit of 0.30 ns. The top's delay buffers rose from 220 to
+   313 with the smaller tiles, because the latest group of the top's own
+   registers, not the tiles, sets the window at the tree stage.
+2. The tiles' clock pins see different edges on the west and east tiles
+   (0.123 and 0.154 ns at the slow corner), and the tile's views take their
+   midpoint. `make check-tile-clock-pins` fails when a pin moves more than
+   0.02 ns from it, and the figure is then measured again with
+   `make tile-clock-pin`, which needs one more build of the top.
+3. The input diodes now stand beside the gate nearest their pin, but nothing
+   checks in the tile alone that the router joins each on Metal2 or below.
+   Only the strict antenna deck on the top's GDS sees a miss.
 4. Density rules are not judged (the command's default), and the layouts have
    no metal fill. Both are left to the chip (doc/integration.rst).
-5. The top's window balancing still holds 220 delay buffers, because the
-   latest group of the top's own registers, not the tiles, sets the window at
-   the tree stage (2.669 ns at the slow corner against the tiles' 2.48 ns).
-6. The tile's views take the clock edge at its pin from flow/tile_clock_pin.tcl,
-   measured on a routed top. `make check-tile-clock-pins` fails when the top's
-   tree moves it by more than 0.02 ns, and the figure is then measured again
-   with `make tile-clock-pin`, which needs one more build of the top.
-7. Flat timing counts the top's port budgets from the mean arrival over every
+5. Flat timing counts the top's port budgets from the mean arrival over every
    register, the tiles' included, while sign-off counts them from the top's own
    registers, so the two differ on port paths by the difference of the means.
-8. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
+6. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
    by `make check-formal`, 102 without a reset pulse between two edges, and
    109 is argued only (doc/verification.rst).
-9. The kit's RC rules are nominal only. Sign-off scales the one extraction by
+7. The kit's RC rules are nominal only. Sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the views and the checks read the same scaled
    copies (flow/scaled_spef.tcl).
-10. The tile's power sources in its sign-off configuration are the points where
-    the top's straps cross `u_tile0`. The other three tiles are crossed at
-    other x positions.
-11. The strict antenna deck of `make check-antenna` sets the diode credit to
-    zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
-    The kit's deck in the sign-off run judges them.
-12. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
+8. The tile's power sources in its sign-off configuration are the points where
+   the top's straps cross `u_tile0`. The other three tiles are crossed at
+   other x positions.
+9. The strict antenna deck of `make check-antenna` sets the diode credit to
+   zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
+   The kit's deck in the sign-off run judges them.
+10. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
     of the same database give them different bytes in that line only. The
     hand-off check compares the stand-alone constraints' port delays with the
     committed ones at the slow corner only.
@@ -146,8 +144,8 @@ the figures of each level.
 Each flow stage saves a database under build/LEVEL/ and is redone only when
 the content of its inputs changes. build/ is not committed, and a link to a
 folder outside the checkout keeps it between sessions. The layouts repeat
-byte for byte at a fixed thread count: release 1.1 is built with `THREADS=8`,
-release 1.0 with `THREADS=4`.
+byte for byte at a fixed thread count: releases 1.1 and 1.1.1 are built with
+`THREADS=8`, release 1.0 with `THREADS=4`.
 
 A release is rebuilt from its tag in a clone of its own, with build/ empty:
 
@@ -155,7 +153,7 @@ A release is rebuilt from its tag in a clone of its own, with build/ empty:
     cd pasni-cvt-1.0
     make signoff THREADS=4 SIGNOFF_FLAGS=--release
 
-and likewise `v1.1` with `THREADS=8`. `.ci/run` on a checkout of `v1.0` beside
+and likewise `v1.1` and `v1.1.1` with `THREADS=8`. `.ci/run` on a checkout of `v1.0` beside
 this one, with an empty HOME, passed in 10 min 30 s on 2026-12-24, its lock
 check included.
 
