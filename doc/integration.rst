@@ -468,9 +468,9 @@ levels, and the tile's sign-off also ran the kit's extra rules (parts extra0
 to extra5), with 0 markers.
 
 On the top's GDS of release 1.1.1, ``make drc-extra`` (run ``outline-3``,
-the same GDS) had passed the front, back and well tables and four of the six
+the same GDS) had passed the front, back and well tables and five of the six
 parts of the maximum rule set with 0 markers when these notes were written.
-Part extra0 and the latch-up part (extra4) had not ended. Their result is in
+The latch-up part (extra4) had not ended. Their result is in
 the run record of release 1.1.1.
 
 The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)

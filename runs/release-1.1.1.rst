@@ -54,7 +54,36 @@ Verdicts
 Both reports say ``"release": true``, and the lock and record checks passed on
 both levels.
 
-.. checks: to be written
+The own checks then ran (``make checks``) and all passed, so ``make
+signoff`` ended ``signoff passed`` at 00:54:
+
+::
+
+   check_gds_inputs: passed
+   check-scan: passed
+   check-xprop: passed
+   check_grid: passed
+   check_clocks hough_tile slow: passed
+   check_clocks pasni_cvt slow: passed
+   flat_timing func slow: passed
+   flat_timing shift slow: passed
+   check-flat-bad: the slow clock wire into u_tile0 failed the path skew, as it must
+   tile_clock_pins slow: passed
+   check-tile-clock-pins-bad: the doctored slow figure failed at all four pins, as it must
+   strict antenna deck: 0 markers
+   strict antenna deck: 0 markers
+   bad_input passed
+   mutant24 passed
+   mutant102 passed
+   check-handoff pasni_cvt: pass
+   unmatched_name: the check failed as it must
+   checks passed
+   signoff passed
+
+The tile's utilization is 57.7% and the top's 51.9% (``make check-clocks``).
+The flat path skew is 0.295 ns at the slow corner and 0.113 ns at the fast
+one, against the project's limit of 0.30 ns. The tile clock pins measured
+0.123 to 0.154 ns at the slow corner against the views' 0.138 ns.
 
 Before and after
 ----------------
@@ -92,8 +121,9 @@ The kit's extra DRC rules
 -------------------------
 
 ``make drc-extra THREADS=4`` ran on the GDS of run ``outline-3``, which has
-the release's sha256, from 23:09. At 00:42 the front, back and well tables
-and parts extra1, extra2, extra3 and extra5 of the maximum rule set had ended
-with 0 errors. Part extra0 and the latch-up part extra4 (rules LU.c and
-LU.c1), which took 2 hours 51 minutes on release 1.1's GDS, had not ended, so
-the run has no verdict yet. It was not run in the release's own clone.
+the release's sha256, from 23:09. By 00:44 the front, back and well tables
+and parts extra0, extra1, extra2, extra3 and extra5 of the maximum rule set
+had ended with 0 errors. The latch-up part extra4 (rules LU.c and LU.c1),
+which took 2 hours 51 minutes on release 1.1's GDS, had not ended when this
+record was written, so the run has no verdict. It was not run in the
+release's own clone.

@@ -13,14 +13,15 @@ the top (`pasni_cvt`, with its four tiles and five SRAMs).
 
 **Release 1.1.1 is signed off at both levels** (run `release-1.1.1`,
 runs/release-1.1.1.rst, tag `v1.1.1`). It is release 1.1 with the tile's
-outline brought to its utilization target and two flow fixes that the smaller
-outline needed (runs/outline.rst). Release 1.1 (tag `v1.1`) rebuilt the clock
+outline brought to its utilization target and three flow changes that the
+smaller outline needed (runs/outline.rst). Release 1.1 (tag `v1.1`) rebuilt the clock
 trees of both levels and took the block's power from 69.59 mW to 47.96 mW, but
 its tile filled 55.7% of the outline of release 1.0 against 58% within 2
 points, and its top failed the strict antenna deck of `make check-antenna` at
-two tiles' `hit_y[1]` pins. Release 1.1.1 draws 48.23 mW. From a clean
-checkout, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both levels
-and ended SIGNOFF PASS on the tile and on the top.
+two tiles' `hit_y[1]` pins. Release 1.1.1 draws 48.23 mW. A clean clone with
+an empty build/ built both levels at commit 8af5f86, was fast-forwarded to the
+tag (which adds only the sign-off records), and `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` ended SIGNOFF PASS on the tile and on the top.
 
 The release run's sign-off ended `SIGNOFF PASS hough_tile: 29 passed` and
 `SIGNOFF PASS pasni_cvt: 31 passed`, both with `"release": true`, on GDS files
@@ -94,36 +95,42 @@ the `cluster_valid` pin (the specification, section Outlines).
 
 ## What is open
 
-1. The top's flat path skew is 0.295 ns at the slow corner against the
+1. The kit's extra DRC rules (`make drc-extra`) on the release 1.1.1 GDS had
+   passed the front, back and well tables and five of the six parts of the
+   maximum rule set with 0 errors when this was written. The latch-up part
+   (rules LU.c and LU.c1), which takes about 2 hours 50 minutes on one core,
+   had not ended, so that run has no verdict. On the release 1.1 GDS every
+   part passed.
+2. The top's flat path skew is 0.295 ns at the slow corner against the
    project's own limit of 0.30 ns. The top's delay buffers rose from 220 to
    313 with the smaller tiles, because the latest group of the top's own
    registers, not the tiles, sets the window at the tree stage.
-2. The tiles' clock pins see different edges on the west and east tiles
+3. The tiles' clock pins see different edges on the west and east tiles
    (0.123 and 0.154 ns at the slow corner), and the tile's views take their
    midpoint. `make check-tile-clock-pins` fails when a pin moves more than
    0.02 ns from it, and the figure is then measured again with
    `make tile-clock-pin`, which needs one more build of the top.
-3. The input diodes now stand beside the gate nearest their pin, but nothing
+4. The input diodes now stand beside the gate nearest their pin, but nothing
    checks in the tile alone that the router joins each on Metal2 or below.
    Only the strict antenna deck on the top's GDS sees a miss.
-4. Density rules are not judged (the command's default), and the layouts have
+5. Density rules are not judged (the command's default), and the layouts have
    no metal fill. Both are left to the chip (doc/integration.rst).
-5. Flat timing counts the top's port budgets from the mean arrival over every
+6. Flat timing counts the top's port budgets from the mean arrival over every
    register, the tiles' included, while sign-off counts them from the top's own
    registers, so the two differ on port paths by the difference of the means.
-6. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
+7. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
    by `make check-formal`, 102 without a reset pulse between two edges, and
    109 is argued only (doc/verification.rst).
-7. The kit's RC rules are nominal only. Sign-off scales the one extraction by
+8. The kit's RC rules are nominal only. Sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the views and the checks read the same scaled
    copies (flow/scaled_spef.tcl).
-8. The tile's power sources in its sign-off configuration are the points where
+9. The tile's power sources in its sign-off configuration are the points where
    the top's straps cross `u_tile0`. The other three tiles are crossed at
    other x positions.
-9. The strict antenna deck of `make check-antenna` sets the diode credit to
-   zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
-   The kit's deck in the sign-off run judges them.
-10. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
+10. The strict antenna deck of `make check-antenna` sets the diode credit to
+    zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
+    The kit's deck in the sign-off run judges them.
+11. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
     of the same database give them different bytes in that line only. The
     hand-off check compares the stand-alone constraints' port delays with the
     committed ones at the slow corner only.
