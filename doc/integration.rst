@@ -389,18 +389,21 @@ section Registers.
 2. Write the threshold registers (``IP_CUT``, ``MIP_ENERGY_MIN``,
    ``MIP_ENERGY_MAX``, ``AZIMUTH_WINDOW``) where their reset values do not
    suit.
-3. For each entry, write bits 47:32 to ``GEOMETRY_HIGH`` (0x0005) if they
-   differ from the value last written, then bits 31:0 to ``GEOMETRY``
-   (0x1000 plus the entry). Each write must be answered ``done`` before the
-   next request is sent.
+3. For each entry, write bits 47:32 to ``GEOMETRY_HIGH`` (0x0005) if it is
+   the first entry or if they differ from the value last written, then bits
+   31:0 to ``GEOMETRY`` (0x1000 plus the entry). ``GEOMETRY_HIGH`` has no
+   reset value. Each write must be answered ``done`` before the next request
+   is sent.
 4. Start the links.
 
 With the links idle the merger is idle, so every access finds a free merger
 cycle. Accesses made later, while hits flow, are served only between events and are answered
 ``timeout`` if no such cycle comes within 1024 core cycles. A core reset
-returns the threshold registers to their reset values but keeps the table, so
-after a core reset only the thresholds need to be written again. Note that a
-read of ``GEOMETRY`` loads ``GEOMETRY_HIGH``. In run ``closure`` the
+returns the threshold registers to their reset values but keeps the table and
+``GEOMETRY_HIGH``, so after a core reset only the thresholds need to be
+written again. A read of ``GEOMETRY`` loads ``GEOMETRY_HIGH``, and a read
+answered ``reset`` may have loaded it, so after such a read the master writes
+``GEOMETRY_HIGH`` again before the next ``GEOMETRY`` write. In run ``closure`` the
 bench's workload run set up four thresholds and 96 entries in 196 requests,
 and no response took longer than 35 ``ring_clk`` cycles. The time for a full
 load of 256 entries was not measured.

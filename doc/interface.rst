@@ -173,7 +173,7 @@ Address        Name                    Type  Reset    Content
 0x0002         MIP_ENERGY_MIN          RW    20       9:0, lowest MIP energy
 0x0003         MIP_ENERGY_MAX          RW    80       9:0, highest MIP energy
 0x0004         AZIMUTH_WINDOW          RW    12       9:0, match window in azimuth units
-0x0005         GEOMETRY_HIGH           RW    0        15:0, bits 47:32 of a geometry entry
+0x0005         GEOMETRY_HIGH           RW    none     15:0, bits 47:32 of a geometry entry
 0x0010         EVENTS_DECIDED          RO    0        15:0, decisions sent, wrapping
 0x0011         EVENTS_DROPPED          RO    0        15:0, events dropped by pairing, wrapping
 0x0012         WORDS_RESERVED          RO    0        15:0, reserved words on any link, wrapping
@@ -184,8 +184,10 @@ Address        Name                    Type  Reset    Content
 
 A write to GEOMETRY stores ``{GEOMETRY_HIGH, data}`` as the whole 48-bit
 entry, so an entry changes at once. A read of GEOMETRY returns bits 31:0 and
-loads bits 47:32 into GEOMETRY_HIGH. A write to a read-only register is
-answered ``done`` and has no effect.
+loads bits 47:32 into GEOMETRY_HIGH. GEOMETRY_HIGH has no reset and, like
+the table, keeps its content through a core reset, so its value after
+power-up is undefined until it is written or loaded. A write to a read-only
+register is answered ``done`` and has no effect.
 
 Where requests meet
 -------------------
@@ -200,6 +202,11 @@ Ring write to a threshold register in the       The event sees the old value; th
 cycle in which an event samples thresholds      new one.
 Ring write to GEOMETRY_HIGH, then a request     GEOMETRY_HIGH holds the last value written or loaded;
 from another master                             one master must own the staging register.
+Core reset between a write to GEOMETRY_HIGH     The GEOMETRY write stores ``{GEOMETRY_HIGH, data}``
+and a GEOMETRY write                            with the value written, because a core reset leaves
+                                                GEOMETRY_HIGH as it is.
+Core reset during a GEOMETRY read               The read is answered ``reset``, and GEOMETRY_HIGH
+                                                holds either its old value or the entry's bits 47:32.
 Several status pulses in one cycle              Every pulse is counted, up to three in one cycle on
                                                 one counter. A read in the cycle of an increment
                                                 returns the value before it.

@@ -371,9 +371,10 @@ Reset                          Effect
 ``core_rst_n`` alone           All core logic returns to idle. Link ready outputs
                                and ``decision_valid`` are low while it is asserted.
                                The FIFOs, tiles and match units are emptied. The
-                               geometry table keeps its content, and the registers
-                               return to their reset values. A ring access in
-                               flight is answered with the status ``reset``.
+                               geometry table and ``GEOMETRY_HIGH`` keep their
+                               content, and the other registers return to their
+                               reset values. A ring access in flight is answered
+                               with the status ``reset``.
 ``ring_rst_n`` alone           The ring node and both bridge halves return to
                                idle. The node forwards nothing and
                                ``ring_out_valid`` is low. A ring write in flight

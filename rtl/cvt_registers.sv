@@ -159,7 +159,6 @@ module cvt_registers (
       mip_energy_min <= 10'd20;
       mip_energy_max <= 10'd80;
       azimuth_window <= 10'd12;
-      geometry_high  <= 16'd0;
     end else begin
       if (write_select[SELECT_IP_CUT]) begin
         ip_cut <= access_data[10:0];
@@ -173,11 +172,16 @@ module cvt_registers (
       if (write_select[SELECT_WINDOW]) begin
         azimuth_window <= access_data[9:0];
       end
-      if (geometry_high_load) begin
-        geometry_high <= geometry_read_data[47:32];
-      end else if (write_select[SELECT_GEOMETRY_HIGH]) begin
-        geometry_high <= access_data[15:0];
-      end
+    end
+  end
+
+  // GEOMETRY_HIGH has no reset: the ring master that owns it runs on through a core reset, and the
+  // GEOMETRY write that it stages must store what the master wrote
+  always_ff @(posedge clk) begin
+    if (geometry_high_load) begin
+      geometry_high <= geometry_read_data[47:32];
+    end else if (write_select[SELECT_GEOMETRY_HIGH]) begin
+      geometry_high <= access_data[15:0];
     end
   end
 

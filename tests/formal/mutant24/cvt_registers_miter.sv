@@ -127,6 +127,7 @@ module cvt_registers_miter (
       assume (original.u_bridge.access_data == mutant.u_bridge.access_data);
       assume (original.u_bridge.acknowledge_status == mutant.u_bridge.acknowledge_status);
       assume (original.u_bridge.acknowledge_data == mutant.u_bridge.acknowledge_data);
+      assume (original.geometry_high == mutant.geometry_high);
       assume (original.geometry_high_staged == mutant.geometry_high_staged);
     end
   end
