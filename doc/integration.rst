@@ -291,11 +291,13 @@ Pin             Domain        Minimum length  After the rising edge
 ``core_rst_n``  ``core_clk``  200 ns, 26      the link ready outputs rise in the third
                               core cycles     ``core_clk`` cycle
 ``ring_rst_n``  ``ring_clk``  200 ns, 4       the first packet that the node can take
-                              ring cycles     starts in the fourth ``ring_clk`` cycle
+                              ring cycles     starts in the third ``ring_clk`` cycle
 ==============  ============  ==============  =============================================
 
-The minimum length covers the release synchronizer, the other domain's
-assertion synchronizer and the deepest handshake in flight. While ``scan_mode`` is high each reset pin
+Cycle n after a rising edge is the one that begins at the n-th rising clock
+edge after it, as in the interface document, section Links. The minimum length
+covers the release synchronizer, the other domain's assertion synchronizer and
+the deepest handshake in flight. While ``scan_mode`` is high each reset pin
 drives its flops' asynchronous clear directly, so both must be held high while
 the chains shift.
 
@@ -383,7 +385,7 @@ specification, section Memories, and the registers in the interface document,
 section Registers.
 
 1. Release both resets. The first packet that the node can take starts in
-   the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises, and a request
+   the third ``ring_clk`` cycle after ``ring_rst_n`` rises, and a request
    that reaches the core while ``core_rst_n`` is still asserted is answered
    ``reset``.
 2. Write the threshold registers (``IP_CUT``, ``MIP_ENERGY_MIN``,

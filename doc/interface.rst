@@ -73,10 +73,12 @@ Links
 -----
 
 The three links use valid/ready. A word is transferred in a cycle in which
-both valid and ready are high. Ready is driven from a register. Ready is low
-while the core is in reset, and rises in the third ``core_clk`` cycle after
-``core_rst_n`` rises, once the reset synchronizer has released. A word offered
-in that first cycle is taken.
+both valid and ready are high. Ready is driven from a register. Cycles after a
+reset are counted from its rising edge: cycle n after the rise is the one that
+begins at the n-th rising clock edge after it. Ready is low while the core is
+in reset, and rises in the third ``core_clk`` cycle after ``core_rst_n``
+rises, once the reset synchronizer has released. A word offered in that first
+cycle is taken.
 
 Hit word:
 
@@ -123,9 +125,9 @@ discards the partial packet. After its reset the node ignores input until it
 has seen ``ring_in_valid`` low for one cycle, so a packet cut by a reset is
 never taken in part. The ring reset is released inside the node two
 ``ring_clk`` edges after ``ring_rst_n`` rises, so the first packet that can be
-taken starts in the fourth ring cycle after the rise (two cycles of release and
-one idle cycle before it). A packet that starts earlier is ignored and gets no
-response. The node sends its packets on ``ring_out_valid`` and
+taken starts in the third ``ring_clk`` cycle after the rise (two edges of
+release, and ``ring_in_valid`` low in the second cycle). A packet that starts
+earlier is ignored and gets no response. The node sends its packets on ``ring_out_valid`` and
 ``ring_out_data`` as seven consecutive bytes with at least one idle cycle
 between packets.
 
@@ -142,7 +144,8 @@ This block is node 0. A response (bit 7 set), or a request for another node
 request to this block. It is answered by one
 response, with bit 7 set, the status below, the request's node, address and
 write bit, and the read data (for a read) or the write data exactly as sent
-(for a write). A read with status other than done returns zero data.
+(for a write). A read with status other than done returns zero data. In a
+request, bits 6:4 of the header and the data bytes of a read are ignored.
 
 ======  ==========  ====================================================
 Status  Name        Meaning
@@ -157,8 +160,9 @@ Status  Name        Meaning
 The ring has one master, which keeps one request outstanding and waits for its
 response before it sends the next request. The node queues at most two
 packets for output. A packet that arrives while that queue is full is dropped.
-A reset of either domain can lose a request or its response, so the master
-repeats a request whose response does not arrive within its own time-out.
+A ring reset can lose a request or its response, so the master repeats a
+request whose response does not arrive within its own time-out. A core reset
+never does: the request is answered.
 
 Registers
 ---------

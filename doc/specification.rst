@@ -166,7 +166,8 @@ word whose number equals the other link's (or is not behind it), because that
 event's hits on the other link are spent. Both links then start together at
 the following event. Each discarded event counts once in ``EVENTS_DROPPED``.
 Events that the behind link drops through are not counted, and a discarded
-event never takes a cluster event. Hits of a discarded event are broadcast, so
+event never takes a cluster event. Words that a link drops through are not
+broadcast, and their out-of-range hits are not counted. Hits of a discarded event are broadcast, so
 its out-of-range hits are counted.
 
 On the cluster side, pairing runs strictly in hit-event order. The oldest
@@ -304,13 +305,18 @@ previous event's later end-of-event word came in an earlier cycle than the new
 event's first hit, and 6 when both come in the same cycle on different links,
 which the table counts, so the worst total is 83.
 
-The bound of 90 cycles holds with no backpressure, at most one hit per cycle
-across both links, at most 48 clusters, the cluster end-of-event word no later
-than the later hit end-of-event word, and events spaced at least
-(hits + N\ :sub:`A`) cycles apart, counted from one event's first hit to the
-next event's first hit. Events that arrive faster than the tiles can take them
-build a backlog: the wait of each event grows by the shortfall of the one
-before, and latency past 90 is then expected. A match unit is reserved for
+The bound of 90 cycles holds with at most one hit per cycle across both
+links, at most 48 clusters, the cluster end-of-event word no later than the
+later hit end-of-event word, events spaced at least (hits + N\ :sub:`A`)
+cycles apart, counted from one event's first hit to the next event's first
+hit, and each event's first cluster word (its cluster end-of-event word when it
+has no clusters) at least (27 + C) cycles after the later hit end-of-event word
+of the event two before it, C being that earlier event's number of clusters.
+Under these conditions no word offered on a link waits on a low ready, so
+there is no backpressure (``cluster_ready`` may still be low while nothing is
+offered). Events that arrive faster than the tiles, the match units or the
+cluster buffers can take them build a backlog: the wait of each event grows
+by the shortfall of the one before, and latency past 90 is then expected. A match unit is reserved for
 about (26 + clusters) cycles from its end marker's commit, and a cluster buffer is
 held for about (27 + 2 · clusters) cycles. The sustained workload (200 cycles,
 192 hits, 48 clusters) leaves no backlog on either side.
