@@ -503,11 +503,12 @@ module pasni_cvt_tb;
   bit          geometry_loaded [256];
   int          geometry_entries [$];
 
+  // GEOMETRY_HIGH has no reset and keeps its value
   task automatic shadow_core_reset();
-    for (int index = 0; index < 5; index++)
+    for (int index = 0; index < 5; index++) begin
       shadow_register[index] = RESET_VALUE[index];
-    shadow_register[5] = 32'd0;
-    shadow_known = '{6{1'b1}};
+      shadow_known[index] = 1'b1;
+    end
   endtask
 
   task automatic shadow_write(input logic [15:0] address, input logic [31:0] data);
@@ -879,6 +880,7 @@ module pasni_cvt_tb;
     end
     ring_received.delete();
     shadow_register[5] = {16'd0, shadow_geometry[entry][47:32]};
+    shadow_known[5] = shadow_geometry_known[entry];
   endtask
 
   function automatic bit senders_done();
@@ -963,8 +965,8 @@ module pasni_cvt_tb;
       end
       4: begin
         // same-value rewrite, so the decisions stay as the model has them; a core reset between the two
-        // writes would clear GEOMETRY_HIGH, so the rewrite is left to the runs without core resets
-        if (shadow_geometry_known[entry] && test_name == "ring_reset") begin
+        // writes leaves GEOMETRY_HIGH as written, and a write cut by either reset stores the same value
+        if (shadow_geometry_known[entry]) begin
           ring_checked(1'b1, 16'd5, {16'd0, shadow_geometry[entry][47:32]}, answered, read_data);
           if (answered)
             ring_checked(1'b1, 16'h1000 + 16'(entry), shadow_geometry[entry][31:0], answered, read_data);
@@ -1159,7 +1161,7 @@ module pasni_cvt_tb;
         boundary_pending = 1'b0;
         repeat (4) @(posedge ring_clk);
 
-        // read back: the old or the new value, or after a core reset the reset value or the new
+        // read back: the old or the new value, and for IP_CUT after a core reset the reset value or the new
         if (target == 0) begin
           shadow_known[1] = 1'b0;
           ring_checked(1'b0, 16'd1, 32'd0, answered, read_data);
@@ -1175,12 +1177,18 @@ module pasni_cvt_tb;
           seen[31:0] = read_data;
           ring_checked(1'b0, 16'd5, 32'd0, answered, read_data);
           seen[47:32] = read_data[15:0];
-          if (!(seen == written || seen == previous || (kind != 1 && seen == {16'd0, written[31:0]})))
+          if (seen == written || seen == previous) begin
+            sweep_outcome[kind][seen == written ? 1 : 0]++;
+          end else if (seen == {16'd0, written[31:0]}) begin
+            sweep_outcome[kind][2]++;
+            fail($sformatf("geometry entry reads %012h after a reset %0.1f ns into a write of %012h over %012h, %s",
+                           seen, real'(offset_ps) / 1000.0, written, previous, "stored with GEOMETRY_HIGH cleared"));
+          end else begin
             fail($sformatf("geometry entry reads %012h after a reset %0.1f ns into a write of %012h over %012h",
                            seen, real'(offset_ps) / 1000.0, written, previous));
+          end
           shadow_geometry[entry] = seen;
           shadow_geometry_known[entry] = 1'b1;
-          sweep_outcome[kind][seen == written ? 1 : (seen == previous ? 0 : 2)]++;
           shadow_register[5] = {16'd0, seen[47:32]};
           if (kind != 1 && step % 8 == 1)
             ring_checked(1'b0, 16'h1000 + 16'(witness), 32'd0, answered, read_data);
@@ -1188,6 +1196,8 @@ module pasni_cvt_tb;
         sweep_checks++;
       end
     end
+
+    geometry_high_kept(witness);
 
     // restore the table and thresholds, then run the traffic on it
     ring_checked(1'b1, 16'd5, {16'd0, original[47:32]}, answered, read_data);
@@ -1205,6 +1215,46 @@ module pasni_cvt_tb;
       $display("note: %s reset, %0d writes lost, %0d carried out, %0d stored with GEOMETRY_HIGH cleared",
                kind == 0 ? "core" : (kind == 1 ? "ring" : "both"), sweep_outcome[kind][0], sweep_outcome[kind][1],
                sweep_outcome[kind][2]);
+  endtask
+
+  // a core reset between a GEOMETRY_HIGH write and a GEOMETRY write, with no request in flight
+  task automatic geometry_high_kept(input int entry);
+    bit          answered;
+    logic [31:0] read_data;
+    logic [47:0] original;
+    logic [15:0] high;
+    logic [31:0] low;
+    logic [47:0] seen;
+
+    original = shadow_geometry[entry];
+    high = original[47:32] ^ 16'hA5A5;
+    if (high == 16'd0)
+      high = 16'h5A5A;
+    low = original[31:0] ^ 32'h0F0F_F0F0;
+    ring_checked(1'b1, 16'd5, {16'd0, high}, answered, read_data);
+
+    core_reset_assert();
+    reserved_pending = 1'b1;
+    #200;
+    core_rst_n = 1'b1;
+    core_release_edges = 3;
+    boundary_pending = 1'b0;
+    wait_core_cycles(30);
+
+    ring_checked(1'b1, 16'h1000 + 16'(entry), low, answered, read_data);
+    shadow_geometry_known[entry] = 1'b0;
+    ring_checked(1'b0, 16'h1000 + 16'(entry), 32'd0, answered, read_data);
+    seen[31:0] = read_data;
+    ring_checked(1'b0, 16'd5, 32'd0, answered, read_data);
+    seen[47:32] = read_data[15:0];
+    if (seen !== {high, low})
+      fail($sformatf("geometry entry %02h reads %012h after a core reset between GEOMETRY_HIGH %04h and %s",
+                     entry, seen, high, $sformatf("the write of %08h, expected %012h", low, {high, low})));
+    else
+      $display("note: GEOMETRY_HIGH %04h kept through a core reset, entry %02h stored %012h", high, entry, seen);
+
+    ring_checked(1'b1, 16'd5, {16'd0, original[47:32]}, answered, read_data);
+    ring_checked(1'b1, 16'h1000 + 16'(entry), original[31:0], answered, read_data);
   endtask
 
   // stop when nothing moves
@@ -1330,6 +1380,8 @@ module pasni_cvt_tb;
       shadow_geometry[index] = '0;
       shadow_geometry_known[index] = 1'b0;
     end
+    shadow_register[5] = 32'd0;
+    shadow_known[5] = 1'b0;
     shadow_core_reset();
     link_valid <= 3'b000;
     link_data <= '{3{32'd0}};
