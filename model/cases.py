@@ -547,6 +547,58 @@ def cluster_lag():
     return case
 
 
+def place_alternating(case, start, number, content, hits):
+    """The first hits of content in consecutive cycles from link 0, the ends in the last hit's cycle and after.
+
+    The link whose hit comes last sends its end of event in the cycle after it, so the later end of
+    event lies hits cycles after start.
+    """
+    words = [[model.hit_word(value, strip) for value, strip in content.link_hits[link]] for link in (0, 1)]
+    counts = ((hits + 1) // 2, hits // 2)
+    for link in (0, 1):
+        for index in range(counts[link]):
+            getattr(case, f"hit{link}").append((start + 2 * index + link, words[link][index]))
+    last_link = (hits - 1) % 2
+    case.hit0.append((start + hits - (1 if last_link else 0), model.end_word(number)))
+    case.hit1.append((start + hits - (0 if last_link else 1), model.end_word(number)))
+    case.events += 1
+    return start + hits
+
+
+def cluster_pairs():
+    """Pairs of 48-cluster events whose later hit ends are 8 to 41 cycles apart.
+
+    The second event's clusters follow the first event's cluster end at once, and both cluster ends
+    come no later than their own event's later hit end, so the two replays overlap.
+    """
+    case = Case("cluster_pairs", 1008, thresholds=model.Thresholds(50, 22, 75, 11))
+    maker = station_maker(case)
+    kinds = ("cosmic", "beam", "cosmic_weak", "cosmic_no_mip")
+    pairs = []
+    for apart in range(8, 42):
+        for lag in sorted({max(8, 49 - apart), 48}):
+            pairs.append((apart, lag))
+    number = 1536
+    start = 100
+    for index, (apart, lag) in enumerate(pairs):
+        first = maker.busy(kinds[(2 * index) % len(kinds)], number)
+        second = maker.busy(kinds[(2 * index + 1) % len(kinds)], number + 1)
+        first_end = place_alternating(case, start, number, first, 2 * HITS_PER_LINK)
+        cluster_end = first_end - lag
+        place_clusters(case, cluster_end - CLUSTERS_PER_EVENT, number, first.clusters)
+        second_start = start + 2 * HITS_PER_LINK + tables.ANGLES_PER_TILE
+        second_end = place_alternating(case, second_start, number + 1, second, first_end + apart - second_start)
+        assert second_end == first_end + apart
+        place_clusters(case, cluster_end + 1, number + 1, second.clusters)
+        assert cluster_end + 1 + CLUSTERS_PER_EVENT <= second_end, f"{case.name}: second cluster end too late"
+        number += 2
+        start += 300
+    check_order(case)
+    case.notes.append(f"{len(pairs)} pairs, later hit ends 8 to 41 cycles apart, first cluster end 8 to 48 "
+                      "cycles ahead of its hit end")
+    return case
+
+
 def late_clusters():
     case = Case("late_clusters", 1004)
     maker = station_maker(case)
@@ -1518,7 +1570,7 @@ def summary(case, result, setup_count):
     )
 
 
-BUILDERS = (sustained, back_to_back, cluster_lag, late_clusters, corners, mismatch, reset_sweep)
+BUILDERS = (sustained, back_to_back, cluster_lag, cluster_pairs, late_clusters, corners, mismatch, reset_sweep)
 
 
 def main(names):

@@ -11,6 +11,11 @@ module pasni_cvt_tb;
   localparam int          RESPONSE_CYCLES = 400;
   localparam int          TURN_SLACK      = 3;
   localparam int          TURN_LONG       = 500;
+  localparam int          ANGLES_PER_TILE = 6;
+  localparam int          CLUSTERS_MAX    = 48;
+  localparam int          SPEC_LATENCY    = 83;
+  localparam int          REQUIRED_LATENCY = 90;
+  localparam int          LATE_CLUSTERS   = 250;
 
   // clocks and resets
   logic core_clk;
@@ -72,6 +77,7 @@ module pasni_cvt_tb;
   bit    junk_data;
   bit    ring_gaps;
   bit    check_workload;
+  bit    judge_latency;
   bit    reset_run;
 
   // case data
@@ -87,6 +93,7 @@ module pasni_cvt_tb;
   int          ring_count;
   int          ring_expect_count;
   int          expect_count;
+  int          expect_earlier;
 
   // bookkeeping
   int          error_count;
@@ -264,6 +271,145 @@ module pasni_cvt_tb;
   int          latency_later_min;
   int          latency_count;
 
+  // events of the phase by their place on each link, for the latency bounds and the ready check
+  int          event_count [3];
+  int          event_words [3][MAX_EVENTS];
+  longint      event_first [3][MAX_EVENTS];
+  longint      event_end [3][MAX_EVENTS];
+  logic [11:0] event_number [3][MAX_EVENTS];
+  bit          event_double [2][MAX_EVENTS];
+  int          event_place [256];
+  int          events_complete;
+  longint      spaced_first;
+  longint      spaced_busy;
+  int          specification_from;
+  string       specification_reason;
+  int          requirement_from;
+  string       requirement_reason;
+  longint      backpressure_cycle;
+  int          backpressure_link;
+  bit          clusters_late;
+  int          ready_judged;
+  int          judged_specification;
+  int          judged_requirement;
+  int          judged_none;
+
+  task automatic judging_start();
+    event_count = '{0, 0, 0};
+    for (int link = 0; link < 3; link++)
+      event_words[link][0] = 0;
+    event_double[0][0] = 1'b0;
+    event_double[1][0] = 1'b0;
+    events_complete = 0;
+    spaced_first = -1;
+    spaced_busy = 0;
+    specification_from = -1;
+    requirement_from = -1;
+    backpressure_cycle = -1;
+    clusters_late = 1'b0;
+    ready_judged = 0;
+    judged_specification = 0;
+    judged_requirement = 0;
+    judged_none = 0;
+    for (int number = 0; number < 256; number++)
+      event_place[number] = -1;
+  endtask
+
+  function automatic longint hit_end(input int place);
+    return event_end[0][place] > event_end[1][place] ? event_end[0][place] : event_end[1][place];
+  endfunction
+
+  task automatic break_specification(input int place, input string reason);
+    if (specification_from < 0) begin
+      specification_from = place;
+      specification_reason = reason;
+    end
+  endtask
+
+  task automatic break_requirement(input int place, input string reason);
+    if (requirement_from < 0) begin
+      requirement_from = place;
+      requirement_reason = reason;
+    end
+    break_specification(place, reason);
+  endtask
+
+  // conditions of an event whose three end-of-event words have been transferred
+  task automatic judge_event(input int place);
+    int     hits;
+    int     clusters;
+    longint first_hit;
+    longint first_cluster;
+    hits = event_words[0][place] + event_words[1][place];
+    clusters = event_words[2][place];
+    if (event_number[0][place] != event_number[1][place] || event_number[0][place] != event_number[2][place])
+      break_requirement(place, "event numbers differ");
+    if (event_double[0][place] || event_double[1][place])
+      break_requirement(place, "two hits in one cycle");
+    if (clusters > CLUSTERS_MAX)
+      break_requirement(place, $sformatf("more than %0d clusters", CLUSTERS_MAX));
+    if (event_end[2][place] > hit_end(place))
+      break_specification(place, "cluster end of event after the hit ends");
+
+    // first hit to first hit at least (hits + N_A) cycles, empty events counted
+    if (hits > 0) begin
+      first_hit = -1;
+      for (int link = 0; link < 2; link++)
+        if (event_words[link][place] > 0 && (first_hit < 0 || event_first[link][place] < first_hit))
+          first_hit = event_first[link][place];
+      if (spaced_first >= 0 && first_hit - spaced_first < spaced_busy)
+        break_specification(place, "events closer than hits + 6 cycles");
+      spaced_first = first_hit;
+      spaced_busy = 0;
+    end
+    spaced_busy += hits + ANGLES_PER_TILE;
+
+    // the cluster buffer of the event two before must be free
+    if (place >= 2) begin
+      first_cluster = clusters > 0 ? event_first[2][place] : event_end[2][place];
+      if (first_cluster - hit_end(place - 2) < 27 + event_words[2][place - 2])
+        break_specification(place, "clusters within 27 + C cycles of the event two before");
+    end
+  endtask
+
+  task automatic judge_latency_of(input logic [7:0] number, input int latency);
+    int place;
+    int bound;
+    place = event_place[number];
+    event_place[number] = -1;
+    bound = 0;
+    if (place < 0 || backpressure_cycle >= 0 || (requirement_from >= 0 && place >= requirement_from))
+      judged_none++;
+    else if (specification_from >= 0 && place >= specification_from)
+      bound = REQUIRED_LATENCY;
+    else
+      bound = SPEC_LATENCY;
+    if (bound == REQUIRED_LATENCY)
+      judged_requirement++;
+    else if (bound == SPEC_LATENCY)
+      judged_specification++;
+    if (bound > 0 && latency > bound)
+      fail($sformatf("event %03h latency %0d cycles exceeds %s", event_number[0][place], latency,
+                     bound == SPEC_LATENCY ? "the specification's 83" : "90"));
+  endtask
+
+  task automatic judging_summary();
+    $display("case %s: latency judged against %0d for %0d events, against %0d for %0d, not judged for %0d", case_name,
+             SPEC_LATENCY, judged_specification, REQUIRED_LATENCY, judged_requirement, judged_none);
+    if (specification_from >= 0)
+      $display("note: the specification's conditions fail from event %03h (%s)",
+               event_number[0][specification_from], specification_reason);
+    if (requirement_from >= 0)
+      $display("note: the requirement's conditions fail from event %03h (%s)", event_number[0][requirement_from],
+               requirement_reason);
+    if (backpressure_cycle >= 0)
+      $display("note: a word of link %0d waited on a low ready in cycle %0d, later events are not judged",
+               backpressure_link, backpressure_cycle - traffic_base);
+    $display("ready judged for %0d of %0d events", ready_judged, events_complete);
+    if (judged_specification == 0)
+      fail("no event met the specification's conditions for the latency bound");
+  endtask
+
   function automatic bit hit_offered(input int link);
     logic [63:0] word;
     word = link_word(link, link_index[link]);
@@ -317,6 +463,8 @@ module pasni_cvt_tb;
     end
     if (check_workload && latency > 90)
       fail($sformatf("event %02h latency %0d cycles exceeds 90", number, latency));
+    if (judge_latency)
+      judge_latency_of(number, latency);
   endtask
 
   task automatic check_decision();
@@ -361,6 +509,66 @@ module pasni_cvt_tb;
           expect_position = ahead + 1;
           break;
         end
+    end
+  endtask
+
+  task automatic record_transfers();
+    logic [63:0] word;
+    bit          hit_taken [2];
+    hit_taken = '{1'b0, 1'b0};
+    for (int link = 0; link < 3; link++) begin
+      if (!link_offer[link] || event_count[link] >= MAX_EVENTS - 1)
+        continue;
+      word = link_word(link, link_index[link]);
+
+      // until the clusters fall behind, a word offered is taken
+      if (link_ready[link] !== 1'b1) begin
+        if (backpressure_cycle < 0) begin
+          backpressure_cycle = core_cycle;
+          backpressure_link = link;
+        end
+        if (!clusters_late)
+          fail($sformatf("cycle %0d: a word of link %0d waited on a low ready, clusters at most %0d cycles late",
+                         core_cycle - traffic_base, link, LATE_CLUSTERS));
+        continue;
+      end
+
+      if (word[31:30] == 2'd1) begin
+        event_end[link][event_count[link]] = core_cycle;
+        event_number[link][event_count[link]] = word[11:0];
+        if (link == 0)
+          event_place[word[7:0]] = event_count[link];
+        event_count[link]++;
+        event_words[link][event_count[link]] = 0;
+        if (link < 2)
+          event_double[link][event_count[link]] = 1'b0;
+      end else if (word[31:30] == 2'd0) begin
+        if (event_words[link][event_count[link]] == 0)
+          event_first[link][event_count[link]] = core_cycle;
+        event_words[link][event_count[link]]++;
+        if (link < 2)
+          hit_taken[link] = 1'b1;
+      end
+    end
+    if (hit_taken[0] && hit_taken[1]) begin
+      event_double[0][event_count[0]] = 1'b1;
+      event_double[1][event_count[1]] = 1'b1;
+    end
+
+    while (events_complete < event_count[0] && events_complete < event_count[1] &&
+           events_complete < event_count[2]) begin
+      judge_event(events_complete);
+      if (!clusters_late)
+        ready_judged++;
+      events_complete++;
+    end
+
+    // the oldest event still short of its cluster end of event
+    if (!clusters_late && event_count[2] < event_count[0] && event_count[2] < event_count[1] &&
+        core_cycle - hit_end(event_count[2]) > LATE_CLUSTERS) begin
+      clusters_late = 1'b1;
+      $display("note: clusters of event %03h more than %0d cycles behind its hit ends from cycle %0d",
+               event_number[0][event_count[2]], LATE_CLUSTERS, core_cycle - traffic_base);
     end
   endtask
 
@@ -425,6 +633,8 @@ module pasni_cvt_tb;
     offered_before = '{link_offer[0], link_offer[1]};
 
     // transfers of the cycle that ends at this edge
+    if (judge_latency && traffic_started)
+      record_transfers();
     if (reserved_offer && link_ready[0] === 1'b1) begin
       reserved_offer = 1'b0;
       reserved_pending = 1'b0;
@@ -1279,6 +1489,41 @@ module pasni_cvt_tb;
     $finish;
   end
 
+  // a second case on the same setup, after the first has drained
+  task automatic next_case(input string name);
+    logic [55:0] first_setup [$];
+    int          first_count;
+    judging_summary();
+    expect_earlier += expect_count;
+    first_count = setup_count;
+    for (int index = 0; index < setup_count; index++)
+      first_setup.push_back(setup_packets[index]);
+
+    @(negedge core_clk);
+    case_name = name;
+    load_case();
+    if (setup_count != first_count)
+      fail($sformatf("case %s has %0d setup packets, the first case %0d", name, setup_count, first_count));
+    else
+      for (int index = 0; index < setup_count; index++)
+        if (setup_packets[index] !== first_setup[index]) begin
+          fail($sformatf("case %s has setup packet %014h where the first case has %014h", name,
+                         setup_packets[index], first_setup[index]));
+          break;
+        end
+    for (int link = 0; link < 3; link++) begin
+      link_index[link] = 0;
+      link_hold_until[link] = 0;
+      for (int number = 0; number < 256; number++)
+        eoe_cycle[link][number] = -1;
+    end
+    for (int index = 0; index < MAX_EVENTS; index++)
+      expect_optional[index] = 1'b0;
+    expect_position = 0;
+    judging_start();
+    traffic_started = 1'b0;
+  endtask
+
   task automatic wait_decisions();
     int quiet;
     quiet = 0;
@@ -1316,6 +1561,7 @@ module pasni_cvt_tb;
     run_finished = 1'b0;
     initial_reset_done = 1'b0;
     expect_position = 0;
+    expect_earlier = 0;
     boundary_pending = 1'b0;
     optional_from = 0;
     capture_armed = 1'b0;
@@ -1416,6 +1662,8 @@ module pasni_cvt_tb;
     ring_gaps = test_name == "stalls";
     junk_data = test_name != "workload";
     reset_run = test_name inside {"core_reset", "ring_reset", "both_reset", "write_reset"};
+    judge_latency = test_name inside {"back_to_back", "cluster_lag", "late_clusters"};
+    judging_start();
     $display("run %s on case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period_ns);
     load_case();
 
@@ -1489,6 +1737,10 @@ module pasni_cvt_tb;
           end
           wait_decisions();
         join
+        if (test_name == "cluster_lag") begin
+          next_case("cluster_pairs");
+          wait_decisions();
+        end
       end
     endcase
     // the decision counter restarts at a core reset
@@ -1499,7 +1751,7 @@ module pasni_cvt_tb;
 
     // summary
     $display("decisions %0d (vetoes %0d, %0d not defined by a reset), expected %0d", decisions_seen, vetoes_seen,
-             decisions_undefined, expect_count);
+             decisions_undefined, expect_earlier + expect_count);
     if (core_resets > 0)
       $display("a hit word was waiting in the first cycle after %0d of %0d core resets", releases_with_offer,
                core_resets);
@@ -1507,6 +1759,8 @@ module pasni_cvt_tb;
              ring_packets_seen, ring_busy_seen, ring_response_cycles_max, core_resets, ring_resets);
     if (latency_count > 0)
       $display("latency first %0d, later %0d to %0d cycles", latency_first, latency_later_min, latency_later_max);
+    if (judge_latency)
+      judging_summary();
     if (turn_stretches > 0)
       $display("both hit links offered hits together for %0d cycles or more %0d times, words taken at most %0d apart",
                TURN_LONG, turn_stretches, turn_gap_max);
