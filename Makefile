@@ -444,9 +444,15 @@ check-handoff:
 check-handoff-bad:
 	python3 tests/handoff/bad_input.py --handoff build/handoff/hough_tile --out $(CHECKS)/handoff/bad
 
+# the testbench on copies of the sources with a fault of tests/bench_bad: each named run must fail
+# with the message of its check
+.PHONY: check-bench-bad
+check-bench-bad:
+	tests/bench_bad/run.sh $(CHECKS)/bench_bad $(THREADS)
+
 checks:
 	@failed=""; \
-	for check in floorplan gds scan xprop grid clocks flat flat-bad tile-clock-pins tile-clock-pins-bad antenna antenna-bad formal handoff handoff-bad; do \
+	for check in floorplan gds scan xprop grid clocks flat flat-bad tile-clock-pins tile-clock-pins-bad antenna antenna-bad formal handoff handoff-bad bench-bad; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \

@@ -293,6 +293,9 @@ module pasni_cvt_tb;
   int          judged_specification;
   int          judged_requirement;
   int          judged_none;
+  int          over_specification;
+  int          over_requirement;
+  bit          ready_failed [3];
 
   task automatic judging_start();
     event_count = '{0, 0, 0};
@@ -311,6 +314,9 @@ module pasni_cvt_tb;
     judged_specification = 0;
     judged_requirement = 0;
     judged_none = 0;
+    over_specification = 0;
+    over_requirement = 0;
+    ready_failed = '{3{1'b0}};
     for (int number = 0; number < 256; number++)
       event_place[number] = -1;
   endtask
@@ -388,14 +394,28 @@ module pasni_cvt_tb;
       judged_requirement++;
     else if (bound == SPEC_LATENCY)
       judged_specification++;
-    if (bound > 0 && latency > bound)
-      fail($sformatf("event %03h latency %0d cycles exceeds %s", event_number[0][place], latency,
-                     bound == SPEC_LATENCY ? "the specification's 83" : "90"));
+    if (bound == 0 || latency <= bound)
+      return;
+
+    // the first event over each bound is reported, the others are counted
+    if (bound == SPEC_LATENCY)
+      over_specification++;
+    else
+      over_requirement++;
+    if (bound == SPEC_LATENCY && over_specification == 1)
+      fail($sformatf("case %s: event %03h latency %0d cycles exceeds the specification's %0d", case_name,
+                     event_number[0][place], latency, bound));
+    else if (bound == REQUIRED_LATENCY && over_requirement == 1)
+      fail($sformatf("case %s: event %03h latency %0d cycles exceeds %0d", case_name, event_number[0][place],
+                     latency, bound));
+    else
+      error_count++;
   endtask
 
   task automatic judging_summary();
-    $display("case %s: latency judged against %0d for %0d events, against %0d for %0d, not judged for %0d", case_name,
-             SPEC_LATENCY, judged_specification, REQUIRED_LATENCY, judged_requirement, judged_none);
+    $display("case %s: latency judged against %0d for %0d events (%0d over), against %0d for %0d (%0d over), %s %0d",
+             case_name, SPEC_LATENCY, judged_specification, over_specification, REQUIRED_LATENCY, judged_requirement,
+             over_requirement, "not judged for", judged_none);
     if (specification_from >= 0)
       $display("note: the specification's conditions fail from event %03h (%s)",
                event_number[0][specification_from], specification_reason);
@@ -407,7 +427,7 @@ module pasni_cvt_tb;
                backpressure_link, backpressure_cycle - traffic_base);
     $display("ready judged for %0d of %0d events", ready_judged, events_complete);
     if (judged_specification == 0)
-      fail("no event met the specification's conditions for the latency bound");
+      fail($sformatf("case %s: no event met the specification's conditions for the latency bound", case_name));
   endtask
 
   function automatic bit hit_offered(input int link);
@@ -527,9 +547,11 @@ module pasni_cvt_tb;
           backpressure_cycle = core_cycle;
           backpressure_link = link;
         end
-        if (!clusters_late)
-          fail($sformatf("cycle %0d: a word of link %0d waited on a low ready, clusters at most %0d cycles late",
-                         core_cycle - traffic_base, link, LATE_CLUSTERS));
+        if (!clusters_late && !ready_failed[link]) begin
+          ready_failed[link] = 1'b1;
+          fail($sformatf("case %s, cycle %0d: a word of link %0d waited on a low ready, clusters at most %0d %s",
+                         case_name, core_cycle - traffic_base, link, LATE_CLUSTERS, "cycles late"));
+        end
         continue;
       end
 
