@@ -28,8 +28,8 @@ Findings on the plan
      - At most one hit per cycle. An end-of-event word is popped beside a hit
        of the other link or with the merged end marker, at no cost.
      - ``test=workload``: 32 events, the two end-of-event words in different
-       cycles, each beside a hit. ``event_cycles`` is 200 and latency is the
-       same for every event.
+       cycles, each beside a hit. ``event_cycles`` must not exceed 200, every
+       event after the first must have the same latency, and the first no more.
    * - 2
      - A ring access to the geometry table took a merger cycle. Under the
        sustained workload the merger has no spare cycle, so every access
@@ -49,7 +49,9 @@ Findings on the plan
      - The scan shadow (N\ :sub:`A` − 1 = 7) is budgeted. Cut and crossings
        are formed per candidate record on arrival, and the first replay read
        is issued early. New total 86.
-     - ``test=back_to_back``: ``latency_cycles`` at most 90.
+     - ``test=back_to_back``: the second event's first hit follows the first
+       event's later end-of-event word in the next cycle. Both events are
+       judged against the specification's 83 cycles.
    * - 4
      - One replay engine served both cluster buffers. Two 48-cluster events
        whose hit end markers were less than 42 cycles apart serialized, and
@@ -57,8 +59,12 @@ Findings on the plan
      - serious
      - One match unit per event slot, each with its own candidates,
        crossings and thresholds. Decisions leave in event order.
-     - ``test=cluster_lag``: lag swept from 0 to 48 cycles, latency at most 90,
-       decisions in order.
+     - ``test=cluster_lag``: the cluster end-of-event word 0 to 48 cycles ahead
+       of the hit ones, then the case ``cluster_pairs``, in which two
+       48-cluster events have their later hit end-of-event words 8 to 41
+       cycles apart. All 150 events are judged against the specification's 83
+       cycles, no word may wait on a low ready, and the decision check holds
+       the decisions to the model's order.
    * - 5
      - With clusters 250 cycles late, the next event's candidates arrived
        while the previous event still waited for its clusters, and the single
@@ -68,8 +74,12 @@ Findings on the plan
      - Two match units hold one event each. A unit is reserved when the
        merged end marker is committed, and the merger holds the next marker
        while both are reserved.
-     - ``test=late_clusters``: 250-cycle lag with ready never low, then a
-       600-cycle lag with hit ready falling, output exact and in order.
+     - ``test=late_clusters``: clusters 250 cycles late for eight events, with
+       no word waiting on a low ready, then 600 cycles late for twelve. The
+       output must be exact and in order. The first four events are judged
+       against the specification's 83 cycles and the other twenty against 90.
+       The 600-cycle lag does not make hit ready fall, because the hit FIFOs
+       absorb the held end markers.
    * - 6
      - A core reset in mid-traffic with the senders running left link 0 one
        event ahead of link 1 for good, and every later decision was wrong.
@@ -90,9 +100,12 @@ Findings on the plan
      - The other domain's reset enters each bridge half through a
        synchronizer for assertion and release. SRAM enables and write strobes
        are cleared synchronously.
-     - ``test=write_reset``: each reset at each cycle of a ring write, then
-       read-back of only the old or the new value, and the geometry table
-       intact after a core reset in mid-traffic.
+     - ``test=write_reset``: a core reset at each core cycle, a ring reset at
+       each half ring cycle and both resets at each ring cycle of a ring write,
+       then a read-back that must give the old or the new value (for
+       ``IP_CUT`` after a core reset, the reset value or the new one).
+       ``test=both_reset`` reads geometry entries back after core resets in
+       mid-traffic.
 
 Findings of the second review
 -----------------------------
@@ -179,8 +192,9 @@ again in the same way before the RTL was integrated.
      - serious
      - Header bits 3:1 carry the node, this block is node 0, and other
        requests are forwarded unchanged.
-     - Every run but ``test=workload`` sends a response of another node and a
-       request for node 3, which must come back unchanged.
+     - Every run without resets except ``test=workload`` sends a response of
+       another node and a request for node 3, which must come back unchanged.
+       The four reset runs do not.
    * - 14
      - The cut was formed on each record as it arrived, but the thresholds
        were sampled later, when the four candidates were final. A write of
@@ -195,7 +209,8 @@ again in the same way before the RTL was integrated.
      - moderate
      - Geometry accesses are granted only between events, after a merged end
        marker and before the next event's first hit.
-     - ``test=workload`` and the ingress unit's own bench.
+     - ``test=corners``: a geometry write while the hit links pause in the middle
+       of an event times out, and the entry reads back unchanged.
    * - 16
      - A reset cleared a toggle flop, and the change could pass its
        synchronizer one edge before the reset passed its own, so the other
@@ -219,7 +234,9 @@ again in the same way before the RTL was integrated.
      - moderate
      - Specified as the expected behaviour. The cluster link must deliver an
        end-of-event word for every event.
-     - ``test=late_clusters`` (hit ready falls while clusters are 600 cycles late).
+     - Not judged by a run. In ``test=late_clusters`` clusters 600 cycles late
+       leave hit ready high, and hit ready falls only in ``test=corners``, where
+       both hit links send in the same cycles.
    * - 19
      - The plan gave no floorplan, clock tree, power grid or IR split.
      - moderate
@@ -232,7 +249,9 @@ again in the same way before the RTL was integrated.
        previous end-of-event word and the new first hit share a cycle.
      - minor
      - The budget counts it.
-     - ``test=back_to_back``.
+     - ``test=cluster_lag``: the second event of each pair of the first case,
+       judged against the specification's 83 cycles. In ``test=workload``
+       every event has it, and latency must not exceed 90.
    * - 21
      - Event numbers exactly 2048 apart were neither behind nor ahead, so every
        later event was discarded and cluster pairing stopped.

@@ -50,6 +50,9 @@ Hand-off                Each hand-off folder read alone in OpenSTA at     ``make
                         every corner and mode, and its port delays        ``make check-handoff-bad``
                         against the committed constraints at the slow
                         corner, with three bad inputs that must fail
+Testbench faults        The testbench on copies of the sources with the   ``make check-bench-bad``
+                        faults of tests/bench_bad, each of which must
+                        fail its named runs with its message
 ======================  ================================================  ====================================
 
 The clock, flat-timing and tile clock pin checks read each corner's parasitics
@@ -61,6 +64,119 @@ The strict antenna deck sets the diode credit to zero at every level, so its
 limits for gates with a diode (Ant.e, Ant.f) can never fire. A Metal2 ratio of
 25,000 with the diode on Metal2 passes it, where the kit's deck reports it.
 The kit's deck in the sign-off run still judges those limits.
+
+Testbench
+---------
+
+The testbench (tb/pasni_cvt_tb.sv) drives the three links and the ring from
+the cases in tests/cases, which model/cases.py writes from the reference
+model. Every decision is compared with the model's, in the model's order, so
+a decision out of order fails the run. A run passes only when every event has
+its decision. After a core reset, decisions are compared again from the
+event after the first end-of-event word that follows the release on every
+link.
+
+========================================  ==============  ==========================================================
+Run                                       Case            Stimulus and checks beyond the decisions
+========================================  ==============  ==========================================================
+``test=workload``                         sustained       32 events every 200 cycles with ring traffic. Ready must
+                                                          stay high, latency must be equal for every event after
+                                                          the first and at most 90, ``event_cycles`` at most 200.
+                                                          Its activity gives the power figure.
+``test=back_to_back``                     back_to_back    A 192-hit event right behind the first. Latency, ready
+                                                          and the ring protocol checks.
+``test=cluster_lag``                      cluster_lag,    Cluster end 0 to 48 cycles ahead of the hit ends, then
+                                          cluster_pairs   68 pairs of 48-cluster events whose later hit ends are 8
+                                                          to 41 cycles apart. Latency, ready and the ring protocol
+                                                          checks.
+``test=late_clusters``                    late_clusters   Clusters on time for 4 events, 250 cycles late for 8 and
+                                                          600 cycles late for 12. Latency, ready and the ring
+                                                          protocol checks.
+``test=corners``                          corners         Sweeps of the Hough arithmetic, counter read-back,
+                                                          threshold writes between events, geometry time-outs and
+                                                          the round robin of the hit links.
+``test=mismatch``                         mismatch        Missing and extra end-of-event words and cluster
+                                                          events, and event numbers 2048 apart.
+``test=stalls +seed=1``                   sustained       Random gaps on every link and before ring packets.
+``test=stalls +case=mismatch +seed=5``    mismatch        The same on the mismatch case.
+``test=core_reset +seed=2``               reset_sweep     Core resets from 16 cycles before to 16 cycles after an
+                                                          end of event of hit link 0, every third one long and
+                                                          with a ring read that must be answered ``reset``.
+``test=ring_reset +seed=3``               reset_sweep     Eight ring resets under a random ring master whose reads
+                                                          are checked against the testbench's copy of the
+                                                          registers and the table.
+``test=both_reset +seed=4``               reset_sweep     Five resets of both domains under the random ring
+                                                          master, with random link gaps.
+``test=write_reset``                      reset_sweep     Resets at each cycle of a ring write, and a GEOMETRY
+                                                          write after a core reset, before the traffic.
+========================================  ==============  ==========================================================
+
+The runs without resets, except the workload, send a response of another
+node, a request for node 3, requests to unmapped addresses and a request
+behind a geometry read that waits for the merger.
+
+Latency and ready
+~~~~~~~~~~~~~~~~~
+
+``test=back_to_back``, ``test=cluster_lag`` and ``test=late_clusters`` judge
+the latency of each event, counted as in the specification from the
+transfer of the later of the three end-of-event words to ``decision_valid``.
+The bound is chosen for each event from the transfers that the testbench
+sees at the ports. An event is judged against the specification's 83 cycles
+when it and every earlier event of its case meet these conditions:
+
+* no two hits are transferred in one cycle,
+* at most 48 clusters,
+* the cluster end-of-event word comes no later than the later hit
+  end-of-event word,
+* first hits are at least (hits + N\ :sub:`A`) cycles apart, counting the
+  events without hits in between,
+* the first cluster word (the cluster end-of-event word when there are no
+  clusters) comes at least (27 + C) cycles after the later hit end-of-event
+  word of the event two before, C being that event's clusters.
+
+An event that meets only the first two is judged against 90 cycles. Once a
+word has waited on a low ready, later decisions of the case are not judged.
+Until some event's clusters are more than 250 cycles behind its later hit
+end-of-event word, a word that waits on a low ready fails the run. Each run
+prints its counts, and a case in which no event is judged against 83 cycles
+fails.
+
+===================  ===============  ==========  ==========  ===========  ============
+Run                  Case             Against 83  Against 90  Not judged   Ready judged
+===================  ===============  ==========  ==========  ===========  ============
+``back_to_back``     back_to_back     2           0           0            2 of 2
+``cluster_lag``      cluster_lag      14          0           0            14 of 14
+``cluster_lag``      cluster_pairs    136         0           0            136 of 136
+``late_clusters``    late_clusters    4           20          0            12 of 24
+===================  ===============  ==========  ==========  ===========  ============
+
+The latencies measured are 76 and 81 cycles in back_to_back, 76 in both cases
+of cluster_lag, and 58 to 76 in late_clusters.
+
+Testbench faults
+~~~~~~~~~~~~~~~~
+
+``make check-bench-bad`` applies each patch of tests/bench_bad to a copy of
+the sources, runs the design and bench steps of the sign-off command on it,
+and requires each run that tests/bench_bad/expected.tsv names to fail with
+the message given there.
+
+=====================  ==================================================  ==========================================
+Patch                  Fault                                               Runs that must fail, check
+=====================  ==================================================  ==========================================
+decision_delay         Decision output 8 cycles late                       back_to_back, cluster_lag (both cases),
+                                                                           late_clusters: 83-cycle bound
+decision_delay_long    Decision output 40 cycles late                      late_clusters: 90-cycle bound
+cluster_ready_low      ``cluster_ready`` low for 16 cycles after the       back_to_back, cluster_lag (both cases),
+                       first of every 1024 cluster words                   late_clusters: ready. back_to_back: no
+                                                                           event judged against 83
+decisions_swapped      Each even-numbered decision leaves after the next   back_to_back, cluster_lag (second case),
+                                                                           late_clusters: decision order
+geometry_high_reset    ``GEOMETRY_HIGH`` reset with the thresholds         write_reset: a sweep entry stored with
+                                                                           GEOMETRY_HIGH cleared, and the GEOMETRY
+                                                                           write after a core reset
+=====================  ==================================================  ==========================================
 
 Clock checks
 ------------
