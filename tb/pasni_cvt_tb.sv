@@ -1453,6 +1453,8 @@ module pasni_cvt_tb;
   task automatic geometry_high_kept(input int entry);
     bit          answered;
     logic [31:0] read_data;
+    logic [55:0] request;
+    logic [55:0] response;
     logic [47:0] original;
     logic [15:0] high;
     logic [31:0] low;
@@ -1463,7 +1465,13 @@ module pasni_cvt_tb;
     if (high == 16'd0)
       high = 16'h5A5A;
     low = original[31:0] ^ 32'h0F0F_F0F0;
-    ring_checked(1'b1, 16'd5, {16'd0, high}, answered, read_data);
+
+    // both writes must be answered done, so they are not retried
+    request = make_request(1'b1, 16'd5, {16'd0, high});
+    ring_access(request, answered, response);
+    if (!answered || !response_matches(request, response, 0))
+      fail($sformatf("GEOMETRY_HIGH write %014h answered %014h", request, response));
+    shadow_write(16'd5, {16'd0, high});
 
     core_reset_assert();
     reserved_pending = 1'b1;
@@ -1473,7 +1481,10 @@ module pasni_cvt_tb;
     boundary_pending = 1'b0;
     wait_core_cycles(30);
 
-    ring_checked(1'b1, 16'h1000 + 16'(entry), low, answered, read_data);
+    request = make_request(1'b1, 16'h1000 + 16'(entry), low);
+    ring_access(request, answered, response);
+    if (!answered || !response_matches(request, response, 0))
+      fail($sformatf("GEOMETRY write %014h 30 cycles after a core reset answered %014h", request, response));
     shadow_geometry_known[entry] = 1'b0;
     ring_checked(1'b0, 16'h1000 + 16'(entry), 32'd0, answered, read_data);
     seen[31:0] = read_data;
