@@ -135,10 +135,12 @@ when it and every earlier event of its case meet these conditions:
   clusters) comes at least (27 + C) cycles after the later hit end-of-event
   word of the event two before, C being that event's clusters.
 
-An event that meets only the first two is judged against 90 cycles. Once a
-word has waited on a low ready, later decisions of the case are not judged.
-Until some event's clusters are more than 250 cycles behind its later hit
-end-of-event word, a word that waits on a low ready fails the run. Each run
+An event that meets the first two conditions but not all is judged against 90
+cycles, and an event whose end-of-event numbers differ between the links is
+not judged. Once a word has waited on a low ready, later decisions of the case
+are not judged. That wait fails the run when every event with words on the
+links by then meets the same conditions, except that its cluster end-of-event
+word may come up to 250 cycles after the later hit end-of-event word. Each run
 prints its counts, and a case in which no event is judged against 83 cycles
 fails.
 

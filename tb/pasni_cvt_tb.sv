@@ -286,16 +286,16 @@ module pasni_cvt_tb;
   string       specification_reason;
   int          requirement_from;
   string       requirement_reason;
+  int          ready_from;
+  string       ready_reason;
   longint      backpressure_cycle;
   int          backpressure_link;
-  bit          clusters_late;
-  int          ready_judged;
+  int          backpressure_place;
   int          judged_specification;
   int          judged_requirement;
   int          judged_none;
   int          over_specification;
   int          over_requirement;
-  bit          ready_failed [3];
 
   task automatic judging_start();
     event_count = '{0, 0, 0};
@@ -308,15 +308,13 @@ module pasni_cvt_tb;
     spaced_busy = 0;
     specification_from = -1;
     requirement_from = -1;
+    ready_from = -1;
     backpressure_cycle = -1;
-    clusters_late = 1'b0;
-    ready_judged = 0;
     judged_specification = 0;
     judged_requirement = 0;
     judged_none = 0;
     over_specification = 0;
     over_requirement = 0;
-    ready_failed = '{3{1'b0}};
     for (int number = 0; number < 256; number++)
       event_place[number] = -1;
   endtask
@@ -324,6 +322,13 @@ module pasni_cvt_tb;
   function automatic longint hit_end(input int place);
     return event_end[0][place] > event_end[1][place] ? event_end[0][place] : event_end[1][place];
   endfunction
+
+  task automatic break_ready(input int place, input string reason);
+    if (ready_from < 0) begin
+      ready_from = place;
+      ready_reason = reason;
+    end
+  endtask
 
   task automatic break_specification(input int place, input string reason);
     if (specification_from < 0) begin
@@ -356,6 +361,10 @@ module pasni_cvt_tb;
       break_requirement(place, $sformatf("more than %0d clusters", CLUSTERS_MAX));
     if (event_end[2][place] > hit_end(place))
       break_specification(place, "cluster end of event after the hit ends");
+    if (event_end[2][place] > hit_end(place) + LATE_CLUSTERS)
+      break_ready(place, $sformatf("cluster end of event more than %0d cycles after the hit ends", LATE_CLUSTERS));
+    if (requirement_from >= 0)
+      break_ready(place, requirement_reason);
 
     // first hit to first hit at least (hits + N_A) cycles, empty events counted
     if (hits > 0) begin
@@ -363,8 +372,10 @@ module pasni_cvt_tb;
       for (int link = 0; link < 2; link++)
         if (event_words[link][place] > 0 && (first_hit < 0 || event_first[link][place] < first_hit))
           first_hit = event_first[link][place];
-      if (spaced_first >= 0 && first_hit - spaced_first < spaced_busy)
+      if (spaced_first >= 0 && first_hit - spaced_first < spaced_busy) begin
         break_specification(place, "events closer than hits + 6 cycles");
+        break_ready(place, "events closer than hits + 6 cycles");
+      end
       spaced_first = first_hit;
       spaced_busy = 0;
     end
@@ -373,8 +384,10 @@ module pasni_cvt_tb;
     // the cluster buffer of the event two before must be free
     if (place >= 2) begin
       first_cluster = clusters > 0 ? event_first[2][place] : event_end[2][place];
-      if (first_cluster - hit_end(place - 2) < 27 + event_words[2][place - 2])
+      if (first_cluster - hit_end(place - 2) < 27 + event_words[2][place - 2]) begin
         break_specification(place, "clusters within 27 + C cycles of the event two before");
+        break_ready(place, "clusters within 27 + C cycles of the event two before");
+      end
     end
   endtask
 
@@ -422,10 +435,20 @@ module pasni_cvt_tb;
     if (requirement_from >= 0)
       $display("note: the requirement's conditions fail from event %03h (%s)", event_number[0][requirement_from],
                requirement_reason);
-    if (backpressure_cycle >= 0)
-      $display("note: a word of link %0d waited on a low ready in cycle %0d, later events are not judged",
-               backpressure_link, backpressure_cycle - traffic_base);
-    $display("ready judged for %0d of %0d events", ready_judged, events_complete);
+    if (ready_from >= 0)
+      $display("note: ready is not judged from event %03h (%s)", event_number[0][ready_from], ready_reason);
+    $display("ready judged for %0d of %0d events", ready_from < 0 ? events_complete : ready_from, events_complete);
+
+    // a wait counts against the events that had words on the links by then
+    if (backpressure_cycle >= 0) begin
+      if (ready_from < 0 || backpressure_place < ready_from)
+        fail($sformatf("case %s, cycle %0d: a word of link %0d waited on a low ready in event %0d of the case, %s",
+                       case_name, backpressure_cycle - traffic_base, backpressure_link, backpressure_place + 1,
+                       "where the conditions for ready hold"));
+      else
+        $display("note: a word of link %0d waited on a low ready in cycle %0d, later events are not judged",
+                 backpressure_link, backpressure_cycle - traffic_base);
+    end
     if (judged_specification == 0)
       fail($sformatf("case %s: no event met the specification's conditions for the latency bound", case_name));
   endtask
@@ -541,16 +564,15 @@ module pasni_cvt_tb;
         continue;
       word = link_word(link, link_index[link]);
 
-      // until the clusters fall behind, a word offered is taken
+      // the first wait is judged once the events on the links by then are complete
       if (link_ready[link] !== 1'b1) begin
         if (backpressure_cycle < 0) begin
           backpressure_cycle = core_cycle;
           backpressure_link = link;
-        end
-        if (!clusters_late && !ready_failed[link]) begin
-          ready_failed[link] = 1'b1;
-          fail($sformatf("case %s, cycle %0d: a word of link %0d waited on a low ready, clusters at most %0d %s",
-                         case_name, core_cycle - traffic_base, link, LATE_CLUSTERS, "cycles late"));
+          backpressure_place = event_count[0];
+          for (int other = 1; other < 3; other++)
+            if (event_count[other] > backpressure_place)
+              backpressure_place = event_count[other];
         end
         continue;
       end
@@ -580,17 +602,7 @@ module pasni_cvt_tb;
     while (events_complete < event_count[0] && events_complete < event_count[1] &&
            events_complete < event_count[2]) begin
       judge_event(events_complete);
-      if (!clusters_late)
-        ready_judged++;
       events_complete++;
-    end
-
-    // the oldest event still short of its cluster end of event
-    if (!clusters_late && event_count[2] < event_count[0] && event_count[2] < event_count[1] &&
-        core_cycle - hit_end(event_count[2]) > LATE_CLUSTERS) begin
-      clusters_late = 1'b1;
-      $display("note: clusters of event %03h more than %0d cycles behind its hit ends from cycle %0d",
-               event_number[0][event_count[2]], LATE_CLUSTERS, core_cycle - traffic_base);
     end
   endtask
 
