@@ -444,8 +444,8 @@ check-handoff:
 check-handoff-bad:
 	python3 tests/handoff/bad_input.py --handoff build/handoff/hough_tile --out $(CHECKS)/handoff/bad
 
-# the testbench on copies of the sources with a fault of tests/bench_bad: each named run must fail
-# with the message of its check
+# each fault of tests/bench_bad, on a copy of the sources, must fail the runs that
+# tests/bench_bad/expected.tsv names, with the message given there
 .PHONY: check-bench-bad
 check-bench-bad:
 	tests/bench_bad/run.sh $(CHECKS)/bench_bad $(THREADS)
