@@ -8,22 +8,30 @@ block in its middle, five SRAMs and the top's own logic. It takes hits on two
 links and clusters on a third from the west, sends its decisions east, and is
 configured through a byte-wide register ring on the south edge.
 
-Both levels are signed off (SIGNOFF PASS) in run ``release-1.1.1``, on the
-layouts that the flow of tag ``v1.1.1`` builds (runs/release-1.1.1.rst).
+The signed-off release is release 1.2 (tag ``v1.2``). Run ``release-1.2``
+built both layouts from commit db6cb79. The tag adds to that commit only
+changes to the testbench, its cases, the checks and the documents, and the
+top's sign-off records. Sign-off ended SIGNOFF PASS on both levels in that
+run. The tile's sign-off passed 29 checks, the record check among them, which
+found the tile's recorded figures unchanged. The top's passed 30. Its record
+check did not apply, because that run wrote the top's records. The figures
+below come from run ``release-1.2`` and its sign-off reports wherever no other
+run is named.
 
-The layouts are those of run ``outline-3``, which release 1.1.1 (tag
-``v1.1.1``) rebuilds. The figures below come from run ``outline-3`` and its
-sign-off reports wherever no other run is named. The tile's sign-off passes
-28 checks and the top's 30.
+Release 1.2 is release 1.1.1 with ``GEOMETRY_HIGH`` kept through a core
+reset. Only the top's RTL changed, so the top was synthesized, placed and
+routed again, and its core came out 0.48 um narrower than in release 1.1.1.
+The tile's layout did not change, and its GDS has the sha256 of release 1.1.1
+(6933c1ca...).
 
-In run ``outline-3`` the tile's outline follows from the growth measured on
-the routed tile of release 1.1, so the tile and the top are smaller than in
-releases 1.0 and 1.1, and the top's pins, macros and supply straps have
-moved. The top's placement also fixes four registers of the cluster link (its
-ready register and the state that ready is computed from) beside the
-``cluster_valid`` pin (the specification, section Outlines). Ports, registers
-and link protocols are given in the interface document, and the arithmetic,
-floorplan and clocking in the specification.
+The outlines date from release 1.1.1 (run ``outline-3``), where the tile's
+outline follows from the growth measured on the routed tile of release 1.1,
+so the tile and the top are smaller than in releases 1.0 and 1.1. The top's
+placement also fixes four registers of the cluster link (its ready register
+and the state that ready is computed from) beside the ``cluster_valid`` pin
+(the specification, section Outlines). Ports, registers and link protocols
+are given in the interface document, and the arithmetic, floorplan and
+clocking in the specification.
 
 Outline
 -------
@@ -38,9 +46,9 @@ twice as wide as it is tall, and the core is snapped to whole rows and sites.
 =============================  =====================  ======================
 Item                           ``hough_tile``         ``pasni_cvt``
 =============================  =====================  ======================
-Die                            719.56 x 719.56 um     3281.305 x 1650.655 um
-Die area                       517,767 um2            5,416,303 um2
-Core                           708.96 x 706.86 um     3261.12 x 1629.18 um
+Die                            719.56 x 719.56 um     3281.165 x 1650.585 um
+Die area                       517,767 um2            5,415,842 um2
+Core                           708.96 x 706.86 um     3260.64 x 1629.18 um
 Margin round the core          5 um                   10 um
 Utilization target             58%                    52%, tiles and SRAMs
                                                       included
@@ -50,10 +58,11 @@ Die area goal (limits file)    at most 540,000 um2    at most 5,590,000 um2
 =============================  =====================  ======================
 
 The die sizes, areas and utilizations are those of the sign-off reports of
-run ``outline-3``, and ``make check-clocks`` gives the same utilizations on
-its databases. The top's core runs from (10.08, 11.34) to
-(3271.20, 1640.52) um in the macro's own coordinates, origin at the lower left
-corner and orientation R0. The tiles inside it are placed R0 in the south row and MX in the north row, so that all
+run ``release-1.2``, whose tile figures equal those of run ``outline-3``, and
+``make check-clocks`` gives the same utilizations on its databases. The top's
+core runs from (10.08, 11.34) to (3270.72, 1640.52) um in the macro's own
+coordinates, origin at the lower left corner and orientation R0. The tiles
+inside it are placed R0 in the south row and MX in the north row, so that all
 their pins, which are on each tile's north edge, face the channel between the
 rows.
 
@@ -67,7 +76,7 @@ placed at least four routing tracks apart, on Metal3 at the west and east
 edges and on Metal2 at the south edge. No signal pin lies on the north edge.
 Every pin is a rectangle of 0.20 by 0.72 um that touches the die edge and
 reaches 0.72 um into the die. The positions below are measured on the
-database of run ``outline-3`` (build/pasni_cvt/final.odb), in um from the
+database of run ``release-1.2`` (build/pasni_cvt/final.odb), in um from the
 lower left corner.
 
 =================================  =====  =======  ==========  =======================
@@ -81,7 +90,7 @@ Ports                              Edge   Layer    Region      Pin centres
 ``ring_rst_n`` included)                           of width
 ``scan_*``                         south  Metal2   30% to 45%  x = 984.96 to 1476.48
                                                    of width
-``core_clk``, ``core_rst_n``       south  Metal2   48% to 52%  x = 1639.68 and 1641.60
+``core_clk``, ``core_rst_n``       south  Metal2   48% to 52%  x = 1641.60 and 1639.68
                                                    of width
 =================================  =====  =======  ==========  =======================
 
@@ -100,7 +109,7 @@ those to TopMetal2 straps. Metal5 straps over the SRAMs cross their Metal4
 supply pins, and the TopMetal1 straps cross the tiles' Metal5 straps, which
 are the tiles' supply pins. The TopMetal2 straps are the block's supply pins
 (``VDD`` and ``VSS``). The figures below are measured on the top's database
-of run ``outline-3``.
+of run ``release-1.2``.
 
 =========  ==========  =========  =====  ======  =========  ===================================
 Layer      Direction   Net        Count  Width   Pitch      Centres
@@ -114,8 +123,8 @@ TopMetal1  vertical    ``VDD``    43     2.2 um  75.6 um    x = 61.48 + 75.6 k u
 Each net's straps are 75.6 um apart, and each ``VDD`` strap lies 37.8 um
 above a ``VSS`` strap. The northernmost TopMetal2 strap is a ``VSS`` strap,
 so ``VSS`` has one TopMetal2 strap more than ``VDD``. Every TopMetal2 strap
-runs the full width of the core, from x = 10.08 um to x = 3271.20 um, so it
-stops 10.08 um short of the west die edge and 10.105 um short of the east.
+runs the full width of the core, from x = 10.08 um to x = 3270.72 um, so it
+stops 10.08 um short of the west die edge and 10.445 um short of the east.
 The TopMetal1 straps are no pins. They are listed because they cover the
 block's whole area on TopMetal1 too.
 
@@ -126,11 +135,12 @@ the margin to the chip's own grid. Every one of the 43 straps must be joined,
 because the top's IR-drop analysis held each of them at the ideal supply over
 its whole length.
 
-Sign-off's power check in run ``outline-3`` gives 48.23 mW for the whole
+Sign-off's power check in run ``release-1.2`` gives 47.78 mW for the whole
 block (typical corner, functional mode, the bench run ``test=workload``), of
-which the top's own clock network takes 5.63 mW and the SRAMs and tiles
+which the top's own clock network takes 5.18 mW and the SRAMs and tiles
 36.28 mW. The tile's own sign-off gives 9.00 mW for one tile on the same
-bench run. Release 1.0 drew 69.59 mW and release 1.1 47.96 mW.
+bench run. Release 1.0 drew 69.59 mW, release 1.1 47.96 mW and release 1.1.1
+48.23 mW.
 
 IR-drop shares
 ~~~~~~~~~~~~~~
@@ -139,18 +149,27 @@ Static IR drop is shared between the levels, whose drops add (the
 specification, section Outlines). The tile's limits file
 (signoff/hough_tile.limits.toml) gives it 2.0% of the supply and the top's
 (signoff/pasni_cvt.limits.toml) gives the top 1.0%, together the 3% per rail
-that the specification allows. The measured drops of run ``outline-3`` are
+that the specification allows. The measured drops of run ``release-1.2`` are
 far below their shares.
 
 ==============  =====  ==================  ==================  ==========================================
 Level           Share  ``VDD`` drop        ``VSS`` drop        Supplies held ideal at
 ==============  =====  ==================  ==================  ==========================================
 ``hough_tile``  2.0%   0.0749% (0.899 mV)  0.0599% (0.719 mV)  the 153 ``VDD`` and 180 ``VSS`` points
-                                                               where the top's TopMetal1 straps cross
-                                                               the tile's Metal5 straps in ``u_tile0``
-``pasni_cvt``   1.0%   0.132% (1.59 mV)    0.0863% (1.04 mV)   the 21 ``VDD`` and 22 ``VSS`` TopMetal2
+                                                               where the TopMetal1 straps of the top of
+                                                               run ``outline-3`` cross the tile's Metal5
+                                                               straps in ``u_tile0``
+``pasni_cvt``   1.0%   0.196% (2.35 mV)    0.1005% (1.21 mV)   the 21 ``VDD`` and 22 ``VSS`` TopMetal2
                                                                straps
 ==============  =====  ==================  ==================  ==========================================
+
+The tile's drops are those of its own sign-off, which held the crossing points
+of the top of run ``outline-3`` ideal (the ``[power]`` section of
+signoff/hough_tile.toml, written by flow/tile_power_sources.tcl). On the top
+of run ``release-1.2`` the TopMetal1 straps cross ``u_tile0`` at as many
+points, each 0.48 um further east in the tile's coordinates. Every point that
+the tile's analysis holds ideal therefore still lies under a top strap, which
+is 2.2 um wide, but the section no longer matches the routed top.
 
 The two shares use up the 3%, and no share is set aside for the chip. Because
 the top's analysis starts at ideal TopMetal2 straps, the drop in the chip's
@@ -167,7 +186,7 @@ Clock pins
 Pin           Place                       Functional mode     Shift mode
 ============  ==========================  ==================  ==========================
 ``core_clk``  south edge, Metal2,         133 MHz (7.5 ns)    40 ns
-              x = 1639.68 um
+              x = 1641.60 um
 ``ring_clk``  south edge, Metal2,         20 MHz (50 ns),     40 ns, with no fixed phase
               x = 783.36 um               asynchronous to     to ``core_clk``
                                           ``core_clk``
@@ -188,7 +207,7 @@ to each clock pin early by the insertion delay of this table. The figures are
 the late arrival of the rising edge at each clock pin of a register or SRAM,
 counted from the edge at the block's clock pin, with the SDC's late derate of
 1.05, as ``make check-clocks`` prints them on the databases of run
-``outline-3`` (build/pasni_cvt/final.spef scaled to the corner as in
+``release-1.2`` (build/pasni_cvt/final.spef scaled to the corner as in
 flow/scaled_spef.tcl). The tiles' registers are seen through the tile's
 Liberty view: the arrival at the tile's clock pin plus the view's clock tree
 path. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C
@@ -198,18 +217,18 @@ path. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C
 Clock               Sinks             Count   Slow range      Slow   Fast range      Fast
                                                               mean                   mean
 ==================  ================  ======  ==============  =====  ==============  =====
-``core_clk``        top's registers   2,365   2.195 to 2.568  2.374  0.937 to 1.086  1.010
-``core_clk``        SRAM clock pins   7       2.292 to 2.368  2.340  0.977 to 1.014  1.000
-``core_clk``        tiles' registers  8,700   2.297 to 2.601  2.449  0.940 to 1.059  1.000
-``ring_clk``        registers         277     0.700 to 0.790  0.757  0.287 to 0.324  0.312
+``core_clk``        top's registers   2,365   2.182 to 2.457  2.281  0.911 to 1.045  0.974
+``core_clk``        SRAM clock pins   7       2.183 to 2.313  2.231  0.938 to 0.994  0.958
+``core_clk``        tiles' registers  8,700   2.243 to 2.509  2.376  0.923 to 1.023  0.973
+``ring_clk``        registers         277     0.661 to 0.733  0.705  0.273 to 0.301  0.290
 ==================  ================  ======  ==============  =====  ==============  =====
 
 All figures are in ns. Sign-off reports mean arrivals over the top's own
-registers of 2.261, 1.421 and 0.962 ns for ``core_clk`` and 0.721, 0.450 and
-0.297 ns for ``ring_clk`` at the slow, typical and fast corners, taken midway
+registers of 2.172, 1.366 and 0.928 ns for ``core_clk`` and 0.672, 0.418 and
+0.277 ns for ``ring_clk`` at the slow, typical and fast corners, taken midway
 between the early and the late arrival. The flat check (``make check-flat``),
 which reads the tile's netlist into the four instances, places the tiles'
-registers at 2.289 to 2.608 ns at the slow corner, against 2.195 to 2.568 ns
+registers at 2.240 to 2.501 ns at the slow corner, against 2.182 to 2.457 ns
 for the top's own.
 
 The tile's Liberty views assume an edge of 0.138, 0.093 and 0.068 ns at the
@@ -217,13 +236,13 @@ tile's clock pin at the slow, typical and fast corners, as
 flow/tile_clock_pin.tcl holds it. These are the midpoints between the fastest
 and the slowest of the four tiles' edges on the routed top of run
 ``outline-2``, written by ``make tile-clock-pin``.
-``make check-tile-clock-pins`` measured 0.123 to 0.154 ns at the slow corner,
-0.081 to 0.105 ns at the typical and 0.058 to 0.078 ns at the fast corner on
-the top of run ``outline-3``, within its tolerance of 0.02 ns.
+``make check-tile-clock-pins`` measured 0.122 to 0.134 ns at the slow corner,
+0.082 to 0.091 ns at the typical and 0.060 to 0.067 ns at the fast corner on
+the top of run ``release-1.2``, within its tolerance of 0.02 ns.
 
-Sign-off's clock checks pass at every corner. At the slow corner the registers
-on port paths lie within 0.150 ns of the ``core_clk`` mean (limit 0.5
-ns), in run ``outline-3``.
+Sign-off's clock checks pass at every corner in run ``release-1.2``. At the
+slow corner the registers on port paths lie within 0.109 ns of the
+``core_clk`` mean (limit 0.5 ns).
 
 Port budgets
 ------------
@@ -267,8 +286,10 @@ port.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF, in both modes. The clock pins are driven by an sg13g2_buf_8.
 With these budgets the block's worst slack over both modes and all three
-corners is +0.481 ns for setup (slow corner) and +0.052 ns for hold (fast
-corner, at a data input of a cluster buffer SRAM), in run ``outline-3``.
+corners in run ``release-1.2`` is +0.751 ns for setup (slow corner, from
+``cluster_valid`` to the cluster link's ready register) and +0.052 ns for hold
+(fast corner, at an address input of the hit FIFO SRAM of
+``u_hit_ingress0``).
 
 The functional SDC holds ``scan_en`` and ``scan_mode`` low, and the chip must
 keep them low in functional operation. The reset pins are bounded to 7.5 ns
@@ -307,7 +328,7 @@ Test
 Every flop is a scan flop, and each chain holds the flops of one clock domain.
 Chains 0 to 7 are the tiles' chains, passed through the top's pins. The
 lengths come from build/pasni_cvt/reports/scan_chains.tsv and
-build/hough_tile/reports/scan_chains.tsv of run ``outline-3``.
+build/hough_tile/reports/scan_chains.tsv of run ``release-1.2``.
 
 =======  ======================================  ============  =====  ==============================
 Chain    Pins                                    Clock         Flops  Part
@@ -329,7 +350,7 @@ chains and the test enable of every clock gate. ``scan_mode`` bypasses both
 reset synchronizers and holds every SRAM's enables low, so the memories are
 neither read nor written in test mode. The project's scan shift simulation
 (``make check-scan``) flushed every chain at its planned length on the
-netlists of run ``outline-3``.
+netlists written from the routed databases of run ``release-1.2``.
 
 Sign-off times the ``func`` and ``shift`` modes only. A capture cycle with
 ``scan_mode`` high and ``scan_en`` low is not timed as a mode of its own, and
@@ -423,7 +444,7 @@ clock pins are left out, and each drives a clock buffer directly. The top
 also places a diode beside each gate that a tile output drives
 (``before_global_route`` of flow/pasni_cvt/settings.tcl). The router's
 antenna repair adds diodes where a route needs one. The counts below are
-measured on the databases of run ``outline-3``.
+measured on the databases of run ``release-1.2``.
 
 ======================================  ==============  =============
 Diodes                                  ``hough_tile``  ``pasni_cvt``
@@ -431,7 +452,7 @@ Diodes                                  ``hough_tile``  ``pasni_cvt``
 On the input pins' nets                 29              124
 Beside the gates that a tile output     n/a             164
 drives
-Added by antenna repair                 27              127
+Added by antenna repair                 27              158
 ======================================  ==============  =============
 
 The LEF of each level, in the views and in the hand-off
@@ -445,12 +466,12 @@ with flow/antenna_lef.tcl (the specification, section Antenna areas of the
 abstracts). Neither figure names a layer, so a router and an antenna check
 count them from the pin's layer up.
 
-The top's sign-off in run ``outline-3`` read the tile's LEF with these figures,
-and its antenna check carries no note of unchecked pins. In run
+The top's sign-off in run ``release-1.2`` read the tile's LEF with these
+figures, and its antenna check carries no note of unchecked pins. In run
 ``clean-signoff`` the tile's LEF had no antenna figures, and that check noted
 the inputs of ``hough_tile`` as not checked for want of ``ANTENNAGATEAREA``.
 Sign-off's antenna check found no net over a rule on either level in run
-``outline-3``. The kit's deck without credit for diodes that only a higher
+``release-1.2``. The kit's deck without credit for diodes that only a higher
 metal reaches (``make check-antenna``) gave 0 markers on both levels in run
 ``clean-signoff``, and again on the layouts of run ``outline-3``.
 
@@ -468,15 +489,17 @@ the macro is for the chip's own rules to decide.
 DRC and LVS ran on the block alone, with the kit's SRAMs and the tiles
 (checked in the tile's own run) as black boxes. Spacing between the block's edge
 shapes and the chip's is therefore checked only by the chip's DRC. Sign-off's
-DRC in run ``outline-3`` ran the kit's main rules with 0 markers on both
+DRC in run ``release-1.2`` ran the kit's main rules with 0 markers on both
 levels, and the tile's sign-off also ran the kit's extra rules (parts extra0
 to extra5), with 0 markers.
 
-On the top's GDS of release 1.1.1, ``make drc-extra`` (run ``outline-3``,
-the same GDS) had passed the front, back and well tables and five of the six
-parts of the maximum rule set with 0 markers when these notes were written.
-The latch-up part (extra4) had not ended. Their result is in
-the run record of release 1.1.1.
+On the top's GDS of release 1.1.1 (run ``outline-3``, the same GDS),
+``make drc-extra`` passed the front, back and well tables and five of the six
+parts of the maximum rule set with 0 markers. The latch-up part (extra4) had
+not ended when the run record of release 1.1.1 was written, and that record
+gives it no verdict.
+
+DRC-EXTRA-1.2
 
 The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)
 passed with 0 markers in every part on the top's GDS of release 1.0 (run
@@ -599,24 +622,22 @@ the hand-off netlist and slow SPEF in OpenROAD twice, once with the
 committed SDC and once with the hand-off SDC, and fails where an input's
 arrival or an output's required time differs by more than 1 ps.
 
-The figures below were measured on the release 1.0 layouts (run
-``handoff-constraints``, whose GDS files have the sha256 of run
-``release-1.0``), and were not measured again on the layouts of run
-``outline-3``. Both modes share them.
+The figures below are those that ``make handoff`` wrote into the hand-off
+SDC files of run ``release-1.2``. Both modes share them.
 
-==============  ======  ============  ==========================================================  ======  ======
-Level           Corner  Clock         Register (clock pin ``CLK``)                                Early   Late
-==============  ======  ============  ==========================================================  ======  ======
-``hough_tile``  slow    ``core_clk``  ``row[1].u_row.onehot_upper[13]$_DFF_PN0_``                 1.3165  1.4551
-``hough_tile``  typ     ``core_clk``  ``row[4].u_row.onehot_lower[5]$_DFF_PN0_``                  0.8157  0.9016
-``hough_tile``  fast    ``core_clk``  ``row[2].u_row.cosine_term[9]$_DFF_P_``                     0.5382  0.5949
-``pasni_cvt``   slow    ``core_clk``  ``u_decision.u_cluster_ingress.fill_count[4]$_DFFE_PN0P_``  2.2581  2.4957
-``pasni_cvt``   slow    ``ring_clk``  ``u_ring_node.slot_head[2]$_DFFE_PN0P_``                    0.6226  0.6881
-``pasni_cvt``   typ     ``core_clk``  ``u_decision.u_top_four.sorted_angle[11]$_DFF_P_``          1.4198  1.5692
-``pasni_cvt``   typ     ``ring_clk``  ``u_ring_node.slot_head[50]$_DFFE_PN0P_``                   0.3881  0.4289
-``pasni_cvt``   fast    ``core_clk``  ``u_hit_ingress0.queue[2].data[23]$_DFF_P_``                0.9647  1.0663
-``pasni_cvt``   fast    ``ring_clk``  ``u_ring_node.slot_next[44]$_DFFE_PP_``                     0.2578  0.2850
-==============  ======  ============  ==========================================================  ======  ======
+==============  ======  ============  ===============================================================  ======  ======
+Level           Corner  Clock         Register (clock pin ``CLK``)                                     Early   Late
+==============  ======  ============  ===============================================================  ======  ======
+``hough_tile``  slow    ``core_clk``  ``row[4].u_row.column[14].u_column.count_lower[0]$_DFFE_PN0P_``  1.1769  1.3008
+``hough_tile``  typ     ``core_clk``  ``row[3].u_row.column[26].u_column.count_lower[1]$_DFFE_PN0P_``  0.7272  0.8038
+``hough_tile``  fast    ``core_clk``  ``row[4].u_row.column[17].u_column.count_lower[0]$_DFFE_PN0P_``  0.4667  0.5159
+``pasni_cvt``   slow    ``core_clk``  ``u_decision.u_match1.bank_cut[2]$_DFF_P_``                      2.0634  2.2806
+``pasni_cvt``   slow    ``ring_clk``  ``u_ring_node.slot_next[35]$_DFFE_PP_``                          0.6378  0.7049
+``pasni_cvt``   typ     ``core_clk``  ``u_hit_ingress1.queue[3].data[26]$_DFF_P_``                     1.2980  1.4346
+``pasni_cvt``   typ     ``ring_clk``  ``u_ring_node.packet_head[36]$_DFFE_PP_``                        0.3968  0.4385
+``pasni_cvt``   fast    ``core_clk``  ``u_hit_ingress1.queue[3].data[17]$_DFF_P_``                     0.8813  0.9740
+``pasni_cvt``   fast    ``ring_clk``  ``u_ring_node.slot_head[13]$_DFFE_PN0P_``                        0.2628  0.2904
+==============  ======  ============  ===============================================================  ======  ======
 
 All figures are in ns. They will change with every new clock tree, and
 ``make handoff`` measures them again.
