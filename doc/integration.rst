@@ -473,7 +473,8 @@ the inputs of ``hough_tile`` as not checked for want of ``ANTENNAGATEAREA``.
 Sign-off's antenna check found no net over a rule on either level in run
 ``release-1.2``. The kit's deck without credit for diodes that only a higher
 metal reaches (``make check-antenna``) gave 0 markers on both levels in run
-``clean-signoff``, and again on the layouts of run ``outline-3``.
+``clean-signoff``, on the layouts of run ``outline-3`` and again on the GDS
+files of run ``release-1.2``.
 
 Keep-outs, fill and density
 ---------------------------
