@@ -10,13 +10,11 @@ configured through a byte-wide register ring on the south edge.
 
 The signed-off release is release 1.2 (tag ``v1.2``). Run ``release-1.2``
 built both layouts from commit db6cb79. The tag adds to that commit only
-changes to the testbench, its cases, the checks and the documents, and the
-top's sign-off records. Sign-off ended SIGNOFF PASS on both levels in that
-run. The tile's sign-off passed 29 checks, the record check among them, which
-found the tile's recorded figures unchanged. The top's passed 30. Its record
-check did not apply, because that run wrote the top's records. The figures
-below come from run ``release-1.2`` and its sign-off reports wherever no other
-run is named.
+changes to the testbench, its cases, the checks and the documents, the top's
+sign-off records and the tile's power sources. Sign-off ended SIGNOFF PASS on both levels in that
+run, with ``--release``. The tile's sign-off passed 29 checks and the top's
+31, the record checks among them. The figures below come from run
+``release-1.2`` and its sign-off reports wherever no other run is named.
 
 Release 1.2 is release 1.1.1 with ``GEOMETRY_HIGH`` kept through a core
 reset. Only the top's RTL changed, so the top was synthesized, placed and
@@ -156,20 +154,16 @@ far below their shares.
 Level           Share  ``VDD`` drop        ``VSS`` drop        Supplies held ideal at
 ==============  =====  ==================  ==================  ==========================================
 ``hough_tile``  2.0%   0.0749% (0.899 mV)  0.0599% (0.719 mV)  the 153 ``VDD`` and 180 ``VSS`` points
-                                                               where the TopMetal1 straps of the top of
-                                                               run ``outline-3`` cross the tile's Metal5
-                                                               straps in ``u_tile0``
+                                                               where the top's TopMetal1 straps cross
+                                                               the tile's Metal5 straps in ``u_tile0``
 ``pasni_cvt``   1.0%   0.196% (2.35 mV)    0.1005% (1.21 mV)   the 21 ``VDD`` and 22 ``VSS`` TopMetal2
                                                                straps
 ==============  =====  ==================  ==================  ==========================================
 
-The tile's drops are those of its own sign-off, which held the crossing points
-of the top of run ``outline-3`` ideal (the ``[power]`` section of
-signoff/hough_tile.toml, written by flow/tile_power_sources.tcl). On the top
-of run ``release-1.2`` the TopMetal1 straps cross ``u_tile0`` at as many
-points, each 0.48 um further east in the tile's coordinates. Every point that
-the tile's analysis holds ideal therefore still lies under a top strap, which
-is 2.2 um wide, but the section no longer matches the routed top.
+The tile's points are the ``[power]`` section of signoff/hough_tile.toml,
+written by ``make tile-power-sources`` from the routed top of run
+``release-1.2``. They lie 0.48 um further east than on the top of release
+1.1.1, whose core was 0.48 um wider, and the tile's drops did not change.
 
 The two shares use up the 3%, and no share is set aside for the chip. Because
 the top's analysis starts at ideal TopMetal2 straps, the drop in the chip's
@@ -500,7 +494,10 @@ parts of the maximum rule set with 0 markers. The latch-up part (extra4) had
 not ended when the run record of release 1.1.1 was written, and that record
 gives it no verdict.
 
-DRC-EXTRA-1.2
+On the top's GDS of release 1.2 (run ``release-1.2``), ``make drc-extra``
+passed the front, back and well tables and parts extra0 to extra3 and extra5
+of the maximum rule set with 0 markers. The latch-up part (extra4) had not
+ended when these notes were written.
 
 The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)
 passed with 0 markers in every part on the top's GDS of release 1.0 (run

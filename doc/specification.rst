@@ -440,9 +440,10 @@ tiles leaves a region about as large as the tiles themselves.
 Outlines
 ~~~~~~~~
 
-Both outlines follow from the frozen netlists (RTL of commit fd6894c, the RTL
-freeze) by the floorplan stage's own arithmetic, and are what the floorplans of
-the routed runs use. The standard-cell area counts each plain flop at 1.3
+Both outlines follow from the synthesized netlists by the floorplan stage's
+own arithmetic, and are what the floorplans of the routed runs use. The tile's
+netlist is that of the RTL freeze (commit fd6894c), and the top's that of
+release 1.2, in which GEOMETRY_HIGH has no reset. The standard-cell area counts each plain flop at 1.3
 times its area, for the scan flop that replaces it. The growth factor is the
 measured ratio of routed cell area to that estimate, and the core is snapped
 to whole rows and sites.
@@ -450,20 +451,20 @@ to whole rows and sites.
 ====================================  ====================  =======================
 Item                                  Tile                  Top
 ====================================  ====================  =======================
-Synthesized cells, scan flops         271,390 um2           259,347 um2
+Synthesized cells, scan flops         271,390 um2           259,162 um2
 Growth to the routed database         1.076                 1.28
 Macros                                none                  2,433,427 um2 (four
                                                             tiles 2,071,066, five
                                                             SRAMs 362,360)
 Utilization target                    58%                   52%
-Core area from the target             503,478 um2           5,318,057 um2
+Core area from the target             503,478 um2           5,317,605 um2
 Core shape                            square                2:1, at least the two
                                                             tile rows, channel and
                                                             80 um high
-Core, snapped                         708.96 x 706.86 um    3261.12 x 1629.18 um
+Core, snapped                         708.96 x 706.86 um    3260.64 x 1629.18 um
 Margin round the core                 5 um                  10 um
-Die                                   719.56 x 719.56 um    3281.31 x 1650.66 um
-Die area                              517,767 um2           5,416,303 um2
+Die                                   719.56 x 719.56 um    3281.17 x 1650.59 um
+Die area                              517,767 um2           5,415,842 um2
 ====================================  ====================  =======================
 
 The top's growth (1.28) was measured at global route on the top with its own

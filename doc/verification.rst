@@ -142,7 +142,8 @@ are not judged. That wait fails the run when every event with words on the
 links by then meets the same conditions, except that its cluster end-of-event
 word may come up to 250 cycles after the later hit end-of-event word. Each run
 prints its counts, and a case in which no event is judged against 83 cycles
-fails.
+fails. The counts below are from the bench step of the top's sign-off in run
+``release-1.2``.
 
 ===================  ===============  ==========  ==========  ===========  ============
 Run                  Case             Against 83  Against 90  Not judged   Ready judged
@@ -153,8 +154,8 @@ Run                  Case             Against 83  Against 90  Not judged   Ready
 ``late_clusters``    late_clusters    4           20          0            12 of 24
 ===================  ===============  ==========  ==========  ===========  ============
 
-The latencies measured are 76 and 81 cycles in back_to_back, 76 in both cases
-of cluster_lag, and 58 to 76 in late_clusters.
+The latencies measured in that run are 76 and 81 cycles in back_to_back, 76
+in both cases of cluster_lag, and 58 to 76 in late_clusters.
 
 Testbench faults
 ~~~~~~~~~~~~~~~~

@@ -41,3 +41,5 @@ outline-2,2026-12-24,hough_tile,signoff,0.417,0.000,0.105,0,0,517767
 outline-2,2026-12-24,pasni_cvt,signoff,0.481,0.000,0.052,0,0,5416303
 outline-3,2026-12-24,hough_tile,signoff,0.417,0.000,0.105,0,0,517767
 outline-3,2026-12-24,pasni_cvt,signoff,0.481,0.000,0.052,0,0,5416303
+release-1.2,2026-12-25,hough_tile,signoff,0.417,0.000,0.105,0,0,517767
+release-1.2,2026-12-25,pasni_cvt,signoff,0.751,0.000,0.052,0,0,5415842
