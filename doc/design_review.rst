@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirement before design work, by
 reviewers who had no part in it and were given only the requirement and the
-plan. Each finding below was worked through as a concrete case, the plan was
-changed, and the test or run named in the last column covers it. Bench runs
-are named by their plusargs in the top-level testbench.
+plan. Each finding below was worked through as a concrete case and the plan
+was changed. The last column names the test or run that covers the finding
+and what it checks, or says plainly where no run judges it. Bench runs are
+named by their plusargs in the top-level testbench.
 
 Findings on the plan
 --------------------

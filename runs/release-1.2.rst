@@ -42,10 +42,13 @@ fails with:
    geometry entry reads 00007f0f3caf after a reset 0.0 ns into a write of 05617f0f3caf
      over 5f3b70000093, stored with GEOMETRY_HIGH cleared
 
-On the new RTL the sweep printed, for core, ring and both resets:
+On the new RTL the run printed, in the bench step of the top's release
+sign-off:
 
 ::
 
+   note: GEOMETRY_HIGH cf8b kept through a core reset, entry 7f stored cf8b8f1d7042
+   note: 304 reset points checked, geometry table read back
    note: core reset, 45 writes lost, 115 carried out, 0 stored with GEOMETRY_HIGH cleared
    note: ring reset, 34 writes lost, 62 carried out, 0 stored with GEOMETRY_HIGH cleared
    note: both reset, 33 writes lost, 15 carried out, 0 stored with GEOMETRY_HIGH cleared

@@ -22,7 +22,9 @@ testbench runs. A clean clone with an empty build/ built both levels at
 commit db6cb79, was fast-forwarded to the tag (which changes no input of the
 flow), and `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ended
 `SIGNOFF PASS hough_tile: 29 passed` and `SIGNOFF PASS pasni_cvt: 31 passed`,
-both with `"release": true`. The block draws 47.78 mW.
+both with `"release": true`. The block draws 47.78 mW. No ECO script or
+metal change was needed: the top's ECO rounds (stages `14_eco` to `19_eco4`)
+are stages of every build.
 
 Release 1.1 (tag `v1.1`) rebuilt the clock trees of both levels and took the
 block's power from 69.59 mW to 47.96 mW. Release 1.1.1 (tag `v1.1.1`)
@@ -162,7 +164,7 @@ the `cluster_valid` pin (the specification, section Outlines).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs on every landing: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, `signoff run --early` on both levels, the floorplan check and the formal checks of the surviving mutants; from an empty clone with an empty HOME it passed in 10 min 50 s on 4 threads (commit 0a6041f) |
+| `make ci` | the test command that CI runs on every landing: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement, `signoff run --early` on both levels, the floorplan check and the formal checks of the surviving mutants; from an empty clone with an empty HOME it passed in 13 min 46 s on 4 threads (commit d327f78, beside a release run) |
 | `make signoff` | rebuilds both levels from the RTL to GDS, writes the hand-off folders, runs the sign-off command on both levels and then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` passes `--release` to both sign-off runs |
 | `make drc-extra` | the kit's extra DRC rules (maximum rule set, latch-up) on the top, in a sign-off run of their own of about three hours |
 | `make handoff` | build/handoff/LEVEL/ with each level's GDS, LEF, Liberty at three corners, netlist, parasitics, constraints and a manifest |
