@@ -495,9 +495,9 @@ not ended when the run record of release 1.1.1 was written, and that record
 gives it no verdict.
 
 On the top's GDS of release 1.2 (run ``release-1.2``), ``make drc-extra``
-passed the front, back and well tables and parts extra0 to extra3 and extra5
-of the maximum rule set with 0 markers. The latch-up part (extra4) had not
-ended when these notes were written.
+passed with 0 markers in the front, back and well tables and in every part of
+the maximum rule set, the latch-up part (extra4, rules LU.c and LU.c1)
+included, in 10,447 s.
 
 The kit's extra DRC rules (maximum rule set and latch-up, ``make drc-extra``)
 passed with 0 markers in every part on the top's GDS of release 1.0 (run

@@ -191,7 +191,15 @@ cluster buffer 0), and the worst setup +0.751 ns at the slow corner.
 The kit's extra DRC rules
 -------------------------
 
-``make drc-extra THREADS=4`` ran on an exact copy of the release build
-(same GDS files), from 10:30. The front, back and well tables and parts
-extra0 to extra3 and extra5 of the maximum rule set ended with 0 markers. The
-latch-up part (extra4) had not ended when this was written.
+``make drc-extra THREADS=4`` ran on an exact copy of the release build, whose
+top GDS has the sha256 above, from 10:30 to 13:24:
+
+::
+
+   PASS  drc          3 of 3 items passed, 10447 s
+           note: black boxes, not checked inside: hough_tile (passed in build/signoff/hough_tile/report.json)
+           note: density was not checked
+
+Every table (front, back, wells) and every part of the maximum rule set
+(extra0 to extra5, the latch-up rules LU.c and LU.c1 in extra4) has 0
+markers. The tile's own sign-off runs the extra parts on the tile.

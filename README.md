@@ -22,7 +22,9 @@ testbench runs. A clean clone with an empty build/ built both levels at
 commit db6cb79, was fast-forwarded to the tag (which changes no input of the
 flow), and `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ended
 `SIGNOFF PASS hough_tile: 29 passed` and `SIGNOFF PASS pasni_cvt: 31 passed`,
-both with `"release": true`. The block draws 47.78 mW. No ECO script or
+both with `"release": true`, and the kit's extra DRC rules (`make
+drc-extra`) passed on its top GDS with 0 markers in every part. The block
+draws 47.78 mW. No ECO script or
 metal change was needed: the top's ECO rounds (stages `14_eco` to `19_eco4`)
 are stages of every build.
 
@@ -46,7 +48,7 @@ other figures name their run.
 | Utilization 58% tile, 52% top, within 2 points | 57.7% (`make check-clocks`) | 51.9%, tiles and SRAMs included |
 | Port budgets (hits 3.4 ns, clusters 4.1 ns, decision 3.0 ns, ring and scan 40%) | tile budgets from the channel, met; port skew 0.135 ns | met in both modes; port skew 0.109 ns |
 | Static IR drop, 2.0% tile share, 1.0% top share | passes (doc/integration.rst) | passes (doc/integration.rst) |
-| DRC and LVS (IHP decks, no waiver) | 0 markers, LVS passes | 0 markers with the main rules, LVS 13 of 13; extra rules in runs/release-1.2.rst |
+| DRC and LVS (IHP decks, no waiver) | 0 markers, LVS passes | 0 markers with the main rules, LVS 13 of 13; the extra rules (maximum rule set, latch-up) 0 markers (`make drc-extra`) |
 | Routing layers, router violations | Metal1 to Metal4, 0 | Metal1 to Metal5, 0 |
 | Clock skew between registers that a path joins, whole block flat (own limit 0.30 ns) | inside the top's figure | 0.291 ns slow, 0.102 ns fast (`make check-flat`) |
 | Clock slew at the typical corner (150 ps) | 123 ps | 98 ps |
@@ -99,44 +101,40 @@ the `cluster_valid` pin (the specification, section Outlines).
 
 ## What is open
 
-1. The kit's extra DRC rules (`make drc-extra`) on the release 1.2 GDS had
-   passed the front, back and well tables and five of the six parts of the
-   maximum rule set with 0 errors when this was written. The latch-up part
-   (rules LU.c and LU.c1, about 2 hours 50 minutes on one core) had not ended.
-2. The top's flat path skew is 0.291 ns at the slow corner against the
+1. The top's flat path skew is 0.291 ns at the slow corner against the
    project's own limit of 0.30 ns (release 1.1.1: 0.295 ns), so a later
    layout of the top can cross it without any change to the tree's script.
-3. The tiles' clock pins see different edges on the west and east tiles
+2. The tiles' clock pins see different edges on the west and east tiles
    (0.122 and 0.134 ns at the slow corner in run `release-1.2`), and the
    tile's views take 0.138 ns, the midpoint measured on release 1.1.1's top.
    `make check-tile-clock-pins` fails when a pin moves more than 0.02 ns
    from it, and the figure is then measured again with `make tile-clock-pin`,
    which needs one more build of the top.
-4. The input diodes now stand beside the gate nearest their pin, but nothing
+3. The input diodes now stand beside the gate nearest their pin, but nothing
    checks in the tile alone that the router joins each on Metal2 or below.
    Only the strict antenna deck on the top's GDS sees a miss.
-5. Density rules are not judged (the command's default), and the layouts have
+4. Density rules are not judged (the command's default), and the layouts have
    no metal fill. Both are left to the chip (doc/integration.rst).
-6. Flat timing counts the top's port budgets from the mean arrival over every
+5. Flat timing counts the top's port budgets from the mean arrival over every
    register, the tiles' included, while sign-off counts them from the top's own
    registers, so the two differ on port paths by the difference of the means.
-7. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
+6. Mutants 24, 102 and 109 of the top survive. 24 and 102 are proved harmless
    by `make check-formal`, 102 without a reset pulse between two edges, and
    109 is argued only (doc/verification.rst).
-8. The kit's RC rules are nominal only. Sign-off scales the one extraction by
+7. The kit's RC rules are nominal only. Sign-off scales the one extraction by
    1.12 and 0.88, and the flow, the views and the checks read the same scaled
    copies (flow/scaled_spef.tcl).
-9. The tile's power sources in its sign-off configuration are the points where
+8. The tile's power sources in its sign-off configuration are the points where
    the top's straps cross `u_tile0`. The other three tiles are crossed at
    other x positions.
-10. The strict antenna deck of `make check-antenna` sets the diode credit to
-    zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
-    The kit's deck in the sign-off run judges them.
-11. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
+9. The strict antenna deck of `make check-antenna` sets the diode credit to
+   zero, so its limits for gates with a diode (Ant.e, Ant.f) can never fire.
+   The kit's deck in the sign-off run judges them.
+10. The hand-off SPEF files carry the extraction's `*DATE` line, so two builds
     of the same database give them different bytes in that line only. The
     hand-off check compares the stand-alone constraints' port delays with the
     committed ones at the slow corner only.
-12. The testbench judges latency against the specification's 83 cycles or
+11. The testbench judges latency against the specification's 83 cycles or
     the required 90 only in `test=back_to_back`, `test=cluster_lag` and
     `test=late_clusters`, besides the workload's own bound. In those runs only
     the cluster timing ever takes an event out of the 83-cycle conditions.
@@ -148,15 +146,15 @@ the `cluster_valid` pin (the specification, section Outlines).
     32 cycles there to be caught. The allowance of 250 cycles for a late
     cluster end before ready is no longer judged comes from the design
     review, not from the specification.
-13. No run shows a silent cluster link stalling the hit links (design review,
+12. No run shows a silent cluster link stalling the hit links (design review,
     row 18): in `test=late_clusters` the hit FIFOs absorb a 600-cycle lag, and
     hit ready falls only in `test=corners`, for another reason.
-14. On the RTL of release 1.1.1 the reset sweep of `test=write_reset` stores
+13. On the RTL of release 1.1.1 the reset sweep of `test=write_reset` stores
     GEOMETRY_HIGH cleared at only 2 of its points, because later wrong stores
     read like the old value. The step with a core reset between the two
     writes catches the fault every time. It was not measured whether any
     same-value rewrite of `test=both_reset` falls across a core reset.
-15. The extra DRC rules have no verdict on the release 1.1.1 GDS, because
+14. The extra DRC rules have no verdict on the release 1.1.1 GDS, because
     the run was stopped before its latch-up part ended. Release 1.2 replaces
     that release.
 
