@@ -24,9 +24,8 @@ flow), and `make signoff THREADS=8 SIGNOFF_FLAGS=--release` ended
 `SIGNOFF PASS hough_tile: 29 passed` and `SIGNOFF PASS pasni_cvt: 31 passed`,
 both with `"release": true`, and the kit's extra DRC rules (`make
 drc-extra`) passed on its top GDS with 0 markers in every part. The block
-draws 47.78 mW. No ECO script or
-metal change was needed: the top's ECO rounds (stages `14_eco` to `19_eco4`)
-are stages of every build.
+draws 47.78 mW. No ECO script or metal change was needed, because the top's
+ECO rounds (stages `14_eco` to `19_eco4`) are stages of every build.
 
 Release 1.1 (tag `v1.1`) rebuilt the clock trees of both levels and took the
 block's power from 69.59 mW to 47.96 mW. Release 1.1.1 (tag `v1.1.1`)
